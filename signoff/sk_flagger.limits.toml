@@ -1,0 +1,67 @@
+# Sign-off limits of the spectral kurtosis RFI flagger, from its specification.
+kind = "block"
+kit = "ihp-sg13g2"
+
+# Planned size is about 31,000 instances; the ceiling is twice that.
+cells = 62000
+
+[limits]
+ir_drop_pct = 3
+
+# Signals on Metal1 to Metal5; the grid on Metal5 and TopMetal1; TopMetal2 is the chip's.
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# Core clock, 33/32 of the digitizer rate
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 8.658
+uncertainty_ns = [0.05, 0.26]
+
+# Scan shift
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.port]]
+name = ["clk"]
+modes = ["func", "shift"]
+driver = "sg13g2_buf_8"
+
+# Channelizer, adjacent on the west edge
+[[timing.port]]
+name = ["west_*"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+
+# Dedispersion engine, adjacent on the east edge
+[[timing.port]]
+name = ["east_*"]
+modes = ["func"]
+output_ns = [0.0, 4.3]
+load_ff = 20
+
+# Reset, scan and test pins in both modes, and every port in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# One input slot a cycle, sustained
+[[goal]]
+figure = "bench_samples_per_cycle"
+min = 1.0
+
+# 64 frames from an integral's last input sample to its output, plus at most 12 cycles
+[[goal]]
+figure = "bench_latency_cycles"
+min = 33792
+max = 33804
