@@ -186,7 +186,8 @@ Registers
 
 All registers are 16 bits. An address not in the table reads 0 and ignores
 writes, as does a read-only register or a threshold of a scale that is not
-built. Bits not listed read 0.
+built. Bits not listed read 0, and so do the enable bits of scales that are not
+built.
 
 =========  ===================  ======  ===========================================  ===============
 Address    Name                 Access  Fields                                       Reset
@@ -196,7 +197,7 @@ Address    Name                 Access  Fields                                  
                                         [9:8] output shift (a write of 3 stores 2)   built scales, 0
 0x02       ``FRAMING_ERRORS``   RO      framing errors, saturating at 65535          0
 0x03       ``DROPPED_READS``    RO      reads dropped unsent, saturating at 65535    0
-0x10+2i    ``T_LO[i]``          RW      [11:0] lower threshold of scale i            0x100
+0x10+2i    ``T_LO[i]``          RW      [11:0] lower threshold of scale i            0x0C0
 0x11+2i    ``T_HI[i]``          RW      [11:0] upper threshold of scale i            0x400
 =========  ===================  ======  ===========================================  ===============
 
@@ -221,7 +222,8 @@ Status words
 ------------
 
 The status words of an output frame are sampled in its slot 512 (input cycle
-T + 512) and sent in output slots 512 to 527.
+T + 512) and sent in output slots 512 to 527. The sample includes the effect of
+everything the west port presented up to cycle T + 511, and nothing later.
 
 ========  ======================================================================
 Slot      Status word
@@ -244,8 +246,12 @@ Slot      Status word
 ========  ======================================================================
 
 The flag counters count every flagged group since reset, and keep counting
-across framing errors. A group is counted in the frame in which it is
-evaluated, which is always before the sample of the next output frame.
+across framing errors. Groups are evaluated in fixed frames of the stream: the
+1x1 groups of block b in frame 16b+16, the 1x4 groups of block b in frame
+16b+17 (with the 2x2 groups of blocks b-1 and b when b is odd), and the 4x4
+and 4x16 groups of span s in frame 64s+66. The groups of one frame are added
+to the counters at the end of that frame, or not at all when that frame has a
+framing error. Either way this is before the sample of the next output frame.
 
 Readback
 --------
@@ -264,7 +270,9 @@ Framing
 The input side is either waiting or running. After reset it is waiting.
 
 * Waiting: the first cycle with ``west_sof`` high is slot 0 of frame 0 of a
-  new stream, and the input side is running.
+  new stream, and the input side is running. The free timer restarts there,
+  so no output frame starts in that cycle even if the timer was at slot 0 of a
+  p = 3 frame.
 * Running: ``west_sof`` must be high in slot 0 of every frame and low in every
   other slot. A sof in another slot, or a missing one in slot 0, is a framing
   error.
