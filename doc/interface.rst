@@ -3,7 +3,8 @@ Interface of the spectral kurtosis RFI flagger
 
 This document gives what is seen at the ports of ``sk_flagger`` and in its
 registers, exactly enough to build a testbench or a reference model from it.
-The design and the reasons behind these rules are in the plan (``doc/plan.rst``).
+The design and the reasons behind these rules are in the Design plan of the
+spectral kurtosis RFI flagger.
 
 A cycle is one period of ``clk``. The block takes one input slot per cycle and
 never stalls. All ports are sampled or driven on the rising edge of ``clk``.
@@ -111,7 +112,7 @@ i      Scale (blocks x     M      Groups                                        
 =====  ==================  =====  ============================================  ===========================
 0      1x1                 16     each channel in each block                    always
 1      1x4                 64     channels 4j to 4j+3, each block               always
-2      2x2                 64     channels 2j, 2j+1 in blocks 2i, 2i+1 of a      ``NUM_SCALES`` >= 4
+2      2x2                 64     channels 2j, 2j+1 in blocks 2m, 2m+1 of a      ``NUM_SCALES`` >= 4
                                   span
 3      4x4                 256    channels 4j to 4j+3, the four blocks of a     always
                                   span
@@ -192,7 +193,7 @@ built.
 =========  ===================  ======  ===========================================  ===============
 Address    Name                 Access  Fields                                       Reset
 =========  ===================  ======  ===========================================  ===============
-0x00       ``ID``               RO      0x5C00 + ``NUM_SCALES``                      -
+0x00       ``ID``               RO      0x5C00 + ``NUM_SCALES``                      \-
 0x01       ``CONTROL``          RW      [4:0] scale enables (bit i: scale i),        enables of the
                                         [9:8] output shift (a write of 3 stores 2)   built scales, 0
 0x02       ``FRAMING_ERRORS``   RO      framing errors, saturating at 65535          0

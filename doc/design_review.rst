@@ -1,0 +1,166 @@
+Design review of the spectral kurtosis RFI flagger
+==================================================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+only faults that they could show with a failing case. R1 to R9 are their
+findings, and the plan now carries each fix (*Design plan of the spectral
+kurtosis RFI flagger*). C1 to C5 are further cases that failed on the plan as
+it stood and whose fix is now stated in *Interface of the spectral kurtosis RFI
+flagger*. One finding of one search never arrived and is not recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After a span in which every 4x4 group is flagged (T_hi = 0), the p = 2
+       frame needs 512 masked writes on MASK port B. With an evaluator of ten or
+       more stages, the writes for channels 500 to 511 run into slots 0 to 5 of
+       the next frame (p = 3), in the same cycles as the last clean mean updates
+       of channels 0 to 5. One write of each pair is lost, so RFI leaves
+       unflagged or a mean is lost. The late writes also met the scale enables
+       of the next span.
+     - serious
+     - Every port B writer issues the write for channel c in slot c + W of its
+       frame, with one W for all writers, and the coarse flags of a channel are
+       merged into one write. New settings load at the end of frame 3 of a
+       span.
+     - RTL assertions that port B has at most one writer a cycle and that the
+       two ports never address one word in a cycle with a write. Bench run with
+       every group flagged (T_hi = 0), checking every flag and replacement at
+       ``NUM_SCALES`` 3, 4 and 5.
+   * - R2
+     - The output shift goes from 0 to 2 in span s. A channel whose 18-bit
+       integral of 40,000 last left clean as 40,000 has its next flagged
+       integral (10,000 under shift 2) replaced by 40,000, four times its
+       neighbours, and it stays so on a channel with lasting RFI.
+     - serious
+     - The last clean mean is stored with its shift in two spare mask bits, the
+       shift of each span travels with its integrals, and a replacement is
+       rescaled to the shift of the integral that it replaces, with saturation.
+     - Bench run that changes the output shift both ways in mid-stream, with
+       RFI on channels on both sides of the change, every output checked
+       against the model.
+   * - R3
+     - The channelizer sends 529-slot frames. Every frame is then a framing
+       error and the block restarts each time, so ``east_valid`` never rises,
+       and the error count and readback replies, which travel only in status
+       words, never reach the east port. An error just after the start of an
+       output frame also cut off that frame's status words.
+     - serious
+     - The output frame timer runs freely. Status words are sent every fourth
+       frame even with no integral due (``east_valid`` high on the status slots
+       only). The error count and the pending reply survive a restart, and an
+       output frame that has started finishes.
+     - Framing-error run with an early, a late and a missing sof in each frame
+       phase and a recurring one-slot-late sof, checking the status words, the
+       error count and the first integral after each restart.
+   * - R4
+     - Frames 4k and 4k+1 each carry six read packets. All twelve replies are
+       due in one output frame, which has room for at most six, and the rest
+       vanish without a sign.
+     - minor
+     - One reply an output frame. A newer read replaces a pending one, and a
+       status counter counts the reads so dropped.
+     - Readback run with several reads into one output frame, checking the
+       reply and the counter.
+   * - R5
+     - At ``NUM_SCALES`` = 3 nothing uses PYR_A, yet the floorplan places and
+       powers it, or the floorplan script fails when the netlist lacks it.
+     - minor
+     - PYR_A exists only where the 2x2 scale is built, and the floorplan finds
+       the macros by query.
+     - Elaboration and a short model-checked simulation at ``NUM_SCALES`` 3, 4
+       and 5 in CI. The floorplan script run on the 3-scale netlist.
+   * - R6
+     - Metal5 is horizontal and Metal2 and Metal4 are blocked over the macros,
+       so nothing crosses the middle macro row except in channels. The first
+       floorplan needed about 200 crossings (P and P\ :sup:`2`, S1 and S2 to
+       the evaluator, two delay macros facing the wrong band) in two 40 um
+       channels of 333 vertical tracks in all.
+     - serious
+     - Bands split by function. B2 holds ingress, statistics, pyramid,
+       evaluator, configuration and mask, and B1 holds the integral, the delay
+       buffer and the egress. About 80 crossings remain, at the west and east
+       ends, and the channels hold no cells.
+     - Global route of the placed design with no overflow in the channels, with
+       its congestion map and layout picture committed.
+   * - R7
+     - The three macro columns need 2,334 um with 40 um channels. At 53% and
+       1.6:1 the core is that wide only if the cell area is at least
+       0.42 mm\ :sup:`2` (13.4 um\ :sup:`2` an instance at 31,000). At
+       0.40 mm\ :sup:`2` the core is 2,324 um wide and the columns do not fit.
+     - serious
+     - The floorplan generator computes the core from the measured areas,
+       falls back to rows of mixed widths, and stops with an error when nothing
+       fits. Utilization and aspect ratio never give way.
+     - The floorplan script run on the first synthesis's area, and once on a
+       deliberately small area to see it fail.
+   * - R8
+     - The macros need up to 1.2 ns of hold on DIN and BM at the slow corner. A
+       scan flop's clock to Q is about 0.35 ns, so with the 0.3 to 0.6 ns early
+       macro clock first planned the hold slack is -0.42 to -0.12 ns on all
+       1,024 written DIN and BM pins, which needs about 1,100 delay cells.
+     - serious
+     - The macros are clocked about 0.8 ns ahead of the registers at the slow
+       corner (about 0.35 ns at the fast one).
+     - Timing after the clock tree at slow and fast, with hold met at every
+       macro input without delay cells, and the macro clock offset measured by
+       the project's skew script.
+   * - R9
+     - VDDARRAY! on PYR_A and PYR_B is a window of Metal4 stripes 73.3 um tall.
+       A Metal5 pitch chosen for IR drop alone (100 um, say) can leave a window
+       between two VDD straps, so the array supply is unconnected.
+     - serious
+     - A macro grid puts at least one VDD and one VSS strap inside every array
+       window, and every VDDARRAY! stripe gets a via.
+     - The CI supply check on the placed design, and sign-off's macro and grid
+       checks.
+   * - C1
+     - After a restart that follows a framing error, the free-running output
+       timer keeps its old phase. Unless it realigns to the p = 3 frames of the
+       new stream, the integrals of that stream leave at another distance from
+       their samples and the fixed latency is broken.
+     - serious
+     - Output frames follow the frame count of the new stream. An output frame
+       that has already started finishes first.
+     - Framing-error run, with the latency checked on the first integral after
+       each restart.
+   * - C2
+     - Whether the settings and the last clean means survive a framing error
+       was left open, so the RTL and the model could differ after any error.
+     - minor
+     - Settings in force and waiting, last clean means, counters and the
+       pending reply survive. The clearing sweep runs only after ``rst_n``.
+     - Framing-error run.
+   * - C3
+     - A sof missing in slot 0 of a p = 3 frame is seen in the cycle in which an
+       output frame starts, while the late 4x4 flags of the frame before are
+       still being written. Dropping the work in progress there could lose
+       those flags or the output frame.
+     - serious
+     - An output frame starts at slot 0 of its p = 3 frame even when that sof
+       is missing, and flags of earlier frames still reach the mask memory.
+     - Framing-error run with a missing sof in slot 0 of a p = 3 frame.
+   * - C4
+     - A new read can overwrite the reply while the status words that carry it
+       are being sent.
+     - minor
+     - The reply is sampled into the status words at slot 512 of the output
+       frame and the pending register is freed. Reads after that belong to the
+       next output frame.
+     - Readback run.
+   * - C5
+     - A write in the header of frame 3 of a span arrives in the frame whose
+       end loads the settings. Depending on how "the next span" is read, writes
+       in frames 0 to 3 could take effect a span apart.
+     - minor
+     - Writes in frames 0 to 2 take effect at the end of frame 3 of that span,
+       and writes from frame 3 on at the end of frame 3 of the next span.
+     - Configuration run.

@@ -1,0 +1,828 @@
+Design plan of the spectral kurtosis RFI flagger
+================================================
+
+``sk_flagger`` sits in the pulsar and transient search back-end between the
+channelizer, on its west side, and the dedispersion engine, on its east side.
+Every cycle it takes one input slot, which is either a complex 8+8-bit sample of
+one channel or a header word. It forms the power of each sample, integrates it
+over 4 frames for the output, and accumulates S1 and S2 (the sums of the power
+and of its square) over 16-frame blocks. A spectral kurtosis (SK) test on each
+block of each channel, and on coarser cells made of adjacent channels and
+blocks, decides which integrals carry RFI. A flagged integral is replaced by the
+last clean mean of its channel. Every integral leaves 64 frames after its last
+input sample, which is just long enough for the coarsest decision to be known
+before the data goes east.
+
+The block is built flat, as one level, on IHP SG13G2 at 115.5 MHz (8.658 ns),
+which is 33/32 of the digitizer rate. It has ten SRAM macros, or nine when the
+2x2 scale is not built. What is seen at the ports and in the registers is
+specified in *Interface of the spectral kurtosis RFI flagger*, which this
+document does not repeat. Here we explain how the design meets that interface
+and derive its sizes, timing margins, floorplan and power grid.
+
+Targets
+-------
+
+=====================================  ===============================================
+Item                                   Target
+=====================================  ===============================================
+Core clock                             115.5 MHz (8.658 ns) in ``func``
+Scan shift clock                       25 MHz (40 ns) in ``shift``
+Clock uncertainty                      0.26 ns setup, 0.05 ns hold
+Timing corners                         slow (1.08 V, 125 C) with 5% derate, hold
+                                       also at fast
+Input delay, west edge                 3.5 ns
+Output delay, east edge                4.3 ns
+Throughput                             one input slot per cycle, sustained
+Latency                                64 frames (33,792 cycles) plus 8 cycles
+Outline                                1.6:1, long east-west
+Utilization                            53% ((cells + macros) / core)
+Routing                                signals on Metal1 to Metal5, grid on Metal5 and
+                                       TopMetal1, no TopMetal2
+Static IR drop                         3% of the supply on each rail
+Test                                   full scan, eight chains, pins on the south edge
+=====================================  ===============================================
+
+Data flow
+---------
+
+Samples enter at the west edge and integrals leave at the east edge. In between,
+the work splits into a statistics path and a data path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Job
+   * - ``sk_ingress``
+     - West registers, slot, frame and span counters, framing check, header
+       parsing, P = I\ :sup:`2` + Q\ :sup:`2` and P\ :sup:`2`
+   * - ``sk_accumulate``
+     - Read-add-write of the integral, S1 and S2 of every channel in the three
+       accumulator macros
+   * - ``sk_pyramid``
+     - 1x4 running sums, 2x2 and 4x4 partial sums in PYR_A and PYR_B, coarse
+       reads, 4x16 sums formed as the 4x4 results are read
+   * - ``sk_evaluator``
+     - One shared pipeline that normalizes S1 and S2, squares, forms the two
+       threshold products and compares
+   * - ``sk_mask``
+     - Mask memory, flag writes, start-up clearing sweep, flag merge, last clean
+       mean and replacement
+   * - ``sk_delay``
+     - Four delay macros that hold 16 integrals of every channel
+   * - ``sk_egress``
+     - Output framing, status words, east registers
+   * - ``sk_config``
+     - Configuration registers, the span load, readback and status counters
+
+The wrappers ``sk_sram_2p_512x32``, ``sk_sram_1p_256x64``,
+``sk_sram_1p_512x64``, ``sk_clock_gate`` and ``sk_reset_sync`` hide the kit
+cells from the units. The statistics path (ingress, S1 and S2, pyramid,
+evaluator, configuration and mask) and the data path (integral accumulator,
+delay buffer and egress) meet only in a few places, and the floorplan puts them
+in two separate bands (see `Floorplan`_).
+
+Frames, blocks and spans
+------------------------
+
+An input frame is 528 slots, 512 channel slots followed by 16 header slots. An
+integral covers 4 frames, a block 16 frames and a span 4 blocks, which is 64
+frames or 33,792 cycles. The frame phase is p = frame mod 4. A cell is one
+channel over one block and holds M = 16 power samples. A group is the rectangle
+of cells that one SK test covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 12 9 9 46
+
+   * - Scale (blocks x channels)
+     - M
+     - Groups in a span
+     - S1 bits
+     - S2 bits
+     - Where the partial sum lives
+   * - 1x1
+     - 16
+     - 2048
+     - 20
+     - 35
+     - accumulator words
+   * - 1x4
+     - 64
+     - 512
+     - 22
+     - 37
+     - PYR_B words 128 to 255, until evaluated
+   * - 2x2
+     - 64
+     - 512
+     - 22
+     - 37
+     - PYR_A, one word for each of the 256 channel pairs
+   * - 4x4
+     - 256
+     - 128
+     - 24
+     - 39
+     - PYR_B words 0 to 127
+   * - 4x16
+     - 1024
+     - 32
+     - 26
+     - 41
+     - none, summed from four 4x4 results as they are read
+
+The coarsest time span is four blocks at every setting of ``NUM_SCALES``.
+
+Word sizes
+~~~~~~~~~~
+
+Every sum in the block is exact. We size each one from the largest input, so
+that no input is clipped and no sum wraps.
+
+* I and Q are in -128 to 127, so P = I\ :sup:`2` + Q\ :sup:`2` is at most
+  2 x 128\ :sup:`2` = 32,768 = 2\ :sup:`15`, which needs 16 bits.
+* P\ :sup:`2` is at most 2\ :sup:`30`, which needs 31 bits.
+* An integral is four powers, at most 2\ :sup:`17`, so 18 bits.
+* S1 of a group of M samples is at most M x 2\ :sup:`15`. That is
+  2\ :sup:`19` at M = 16 (20 bits), 2\ :sup:`21` at M = 64 (22 bits),
+  2\ :sup:`23` at M = 256 (24 bits) and 2\ :sup:`25` at M = 1024 (26 bits).
+* S2 of a group is at most M x 2\ :sup:`30`. That is 2\ :sup:`34` at M = 16 (35
+  bits), 2\ :sup:`36` at M = 64 (37 bits), 2\ :sup:`38` at M = 256 (39 bits) and
+  2\ :sup:`40` at M = 1024 (41 bits).
+* The evaluator inputs are 26 and 41 bits wide, the widths of the 4x16 scale.
+
+In each case the largest value is a power of two, so it needs one bit more than
+its exponent.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+``NUM_SCALES`` sets how many scales are built. The planned value is 4, and 3 and
+5 must elaborate and work as well.
+
+===========  ==================================  ======  ========================
+NUM_SCALES   Scales                              Macros  Evaluator load, p = 1/2
+===========  ==================================  ======  ========================
+3            1x1, 1x4, 4x4                       9       128 / 128 groups
+4            1x1, 1x4, 2x2, 4x4                  10      384 / 128 groups
+5            1x1, 1x4, 2x2, 4x4, 4x16            10      384 / 160 groups
+===========  ==================================  ======  ========================
+
+PYR_A holds only 2x2 sums, so it exists only where that scale is built, and
+every script finds the macros by query. The 4x16 scale needs no memory, because
+its groups are summed from consecutive 4x4 results as they are read. The
+parameter also appears in the ``ID`` register and in status word 527.
+
+Schedule
+--------
+
+Every unit owns fixed frame phases, so a single-port macro is never asked for
+two accesses in one cycle and the mask memory's write port takes one writer at a
+time. The table gives the work of each phase. The pyramid and the evaluator work
+only in the first three frames of a block (frames 16b to 16b+2), and the
+entries marked "block start" refer to those frames. In the other frames of a
+block they are idle and their clocks are gated off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 17 17 15 11 16 17
+
+   * - Phase
+     - Accumulators (two-port)
+     - PYR_A, PYR_B (single-port)
+     - Evaluator
+     - MASK port A
+     - MASK port B
+     - DLY0 to DLY3 (single-port)
+   * - p = 0
+     - Read-add-write. The old word is the finished integral, and at block
+       start also the finished S1 and S2 of the block.
+     - At block start, 2x2 and 4x4 read-add-write, 1x4 sums written
+     - At block start, 1x1 groups of the block just ended (512)
+     - idle
+     - At block start, the 1x1 flag as a plain masked write
+     - Finished integral written
+   * - p = 1
+     - Read-add-write
+     - 1x4 sums read, and 2x2 sums after an odd block
+     - 1x4 and 2x2 groups (up to 384)
+     - idle
+     - 1x4 and 2x2 flags ORed in
+     - idle
+   * - p = 2
+     - Read-add-write
+     - 4x4 sums read after the last block of a span
+     - 4x4 and 4x16 groups (up to 160)
+     - idle
+     - 4x4 and 4x16 flags ORed in
+     - idle
+   * - p = 3
+     - Read-add-write
+     - idle
+     - idle
+     - Flags and last clean mean read
+     - Last clean mean updated
+     - Integral due out read
+
+The evaluator takes at most one group a cycle, which is 512 groups in the p = 0
+frame, against 528 cycles in a frame. The 1x4 sums are written to PYR_B in p = 0
+and evaluated a frame later because the evaluator is already full with the 1x1
+groups in p = 0. PYR_A is the busiest single-port macro. At block start it reads
+and writes each of its 256 words once, which is 512 accesses in the 512 channel
+slots.
+
+Accumulators
+~~~~~~~~~~~~
+
+Each accumulator sees each channel once a frame. Port A reads channel c in slot
+c, the wrapper registers the read data two cycles later, the adder result is
+registered in the next cycle, and port B writes the new word in slot c + 3. The
+two ports therefore never hold one address in a cycle, and a word is always
+written 525 cycles before it is read again. At the first frame of an integral
+or a block the old value is dropped and the new word is the frame's own power,
+so no word is read before it has been written in the current stream.
+
+Mask write port
+~~~~~~~~~~~~~~~
+
+MASK port B takes at most one write for each channel in each frame, in channel
+order, whatever the phase. Every writer issues the write for channel c in slot
+c + W of its own frame, with one constant W for all of them. That covers the 1x1
+flag, the merged coarse flags and the last clean mean update. W is set by the
+slowest writer, the 4x16 flag, which must wait for the 16 channels of its group
+to be read and summed and then pass the evaluator's six stages. The faster
+writers are delayed to match. W is a constant of the RTL, derived from
+``EVAL_DEPTH``.
+
+With one W, the writes of a frame occupy slots W to 511 + W, and those of the
+next frame start in slot 528 + W. Since 511 is less than 528, consecutive frames
+never meet on the port, whatever the evaluator's depth. The coarse flags that
+one channel gets in a frame (1x4 with 2x2, or 4x4 with 4x16) are merged into its
+one write, and a flag is ORed in by writing ones under the bit mask. Port A
+reads channel c near slot c in p = 3 frames, so it never meets a port B write of
+the same word, since W differs from the read offset. This is the fix of finding
+R1 in *Design review of the spectral kurtosis RFI flagger*, where an evaluator of
+ten or more stages made the last coarse flags of a frame collide with the first
+last clean mean updates of the next. An assertion in ``sk_mask`` checks that
+port B never has two writers in a cycle, and one in the two-port wrapper checks
+that the two ports never address one word in a cycle with a write.
+
+The mask word keeps the flags of eight cells, the four blocks of two spans.
+The flags of span s are written from frame 64s+16 (the 1x1 flags of its block 0)
+to frame 64s+66 (its 4x4 and 4x16 flags), and they are read by output frames
+64s+67 to 64s+127. Span s+2 reuses the same bits from frame 64s+144 on, after
+the last of those reads, so two spans of flags are enough. The 4x4 and 4x16
+flags of a span reach the mask one frame before the first integral of the span
+leaves.
+
+Delay buffer
+~~~~~~~~~~~~
+
+Integral k of channel c ends in frame 4k+3. It is read from the accumulator in
+frame 4k+4, shifted and saturated to 16 bits, and written to delay position
+k mod 16, which is macro DLY((k mod 16) div 4), lane k mod 4, under the bit mask
+of that lane. It is read in frame 4k+67 and leaves in that frame's output frame.
+Integral k+16 takes over the position in frame 4k+68, one frame after the read.
+The integral waits 63 frames in the buffer, so 16 positions of 16 bits are
+enough, and four 512x64 macros give exactly that.
+
+Memories
+--------
+
+=======================  ==================================  ===============  ===============================================
+Instance                 Kit macro                           Size (um)        Content
+=======================  ==================================  ===============  ===============================================
+ACC_INT, ACC_S1, ACC_S2  RM_IHPSG13_2P_512x32_c2_bm_bist     685.5 x 219.8    integral (18 bits), S1 (20), S2 (35), 73 of 96
+                                                                              bits used
+MASK                     RM_IHPSG13_2P_512x32_c2_bm_bist     685.5 x 219.8    flags of 8 cells, last clean mean and its shift
+PYR_A, PYR_B             RM_IHPSG13_1P_256x64_c2_bm_bist     784.5 x 118.8    coarse partial sums
+DLY0 to DLY3             RM_IHPSG13_1P_512x64_c2_bm_bist     784.5 x 191.3    16 integrals of 16 bits for every channel
+=======================  ==================================  ===============  ===============================================
+
+The wrapper instances in the design are ``u_acc_int``, ``u_acc_s1``,
+``u_acc_s2``, ``u_mask``, ``u_pyr_a`` (only where ``NUM_SCALES`` is 4 or more),
+``u_pyr_b`` and ``u_dly0`` to ``u_dly3``. The kit macro inside each wrapper is
+named ``u_macro``, and the floorplan finds the macros by these names. The ten
+macros cover 1.39 mm\ :sup:`2` (1.30 mm\ :sup:`2` without PYR_A).
+
+Each wrapper ties the BIST ports inactive and ``A_DLY`` and ``B_DLY`` to 1, holds
+MEN low while ``scan_en`` is high, and registers the read data at once, so that
+read data is valid two cycles after the cycle in which the address was
+presented. The two-port wrapper reads on port A and writes on port B.
+
+Packing
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Memory
+     - Word
+   * - ACC_INT
+     - [17:0] integral, [20:18] S2[34:32], the rest 0
+   * - ACC_S1
+     - [19:0] S1
+   * - ACC_S2
+     - [31:0] S2[31:0]
+   * - MASK
+     - [7:0] flags of 8 cells, bit 4 x (span mod 2) + block in span. [23:8] last
+       clean mean value, [25:24] its output shift, [31:26] 0.
+   * - PYR_A
+     - Word j holds the 2x2 partial sum of channels 2j and 2j+1, with S1 in
+       [21:0] and S2 in [58:22].
+   * - PYR_B
+     - Words 0 to 127 hold the 4x4 partial sum of channels 4j to 4j+3, with S1 in
+       [23:0] and S2 in [62:24]. Words 128 to 255 hold the 1x4 sum of quad j,
+       with S1 in [21:0] and S2 in [58:22].
+   * - DLY0 to DLY3
+     - DLYm word c, lane l (bits 16l+15 to 16l) holds the output value of
+       channel c for integral k with k mod 16 = 4m + l, already shifted and
+       saturated. It is written under the bit mask of that lane.
+
+S2 of a 1x1 cell needs 35 bits, three more than ACC_S2 has. We keep the top
+three bits in ACC_INT, which is read and written in the same cycles anyway.
+
+The mask memory is two-port because every output frame reads 512 words while up
+to 512 last clean means are written back. The last clean mean of a channel is the
+most recent integral that left unflagged, stored with the output shift it was
+made with, and it is 0 after the start-up sweep. The output shift can change
+while integrals wait in the delay buffer, so the shift of each span travels to
+the output with its integrals, and a replacement is rescaled to the shift of the
+integral that it replaces. This is the fix of finding R2.
+
+Every SRAM word is unknown after power-up. Accumulator and pyramid words are
+always written before they are read. The mask memory is cleared by a 512-cycle
+sweep on port B that starts in the first cycle after reset. The first flag
+write of a stream comes in its frame 16, long after the sweep has finished.
+
+Evaluator
+---------
+
+The evaluator is the hardest unit and was written first. It bounds the ratio
+
+    R = M S2 / S1\ :sup:`2` = 1 + (M - 1) / (M + 1) SK,
+
+where SK is the usual spectral kurtosis estimator. For Gaussian noise SK is
+about 1, so R is about 2 for large M (1.88 at M = 16). A steady carrier of
+constant power gives R = 1, and intermittent pulses push R well above 2. R is
+at least 1 (because the powers are not negative and S2 is at least
+S1\ :sup:`2`/M) and at most M (because S2 is at most S1\ :sup:`2`).
+
+A group is flagged when 256 M S2 > T_hi S1\ :sup:`2` or 256 M S2 <
+T_lo S1\ :sup:`2`, where T_lo and T_hi are the 12-bit thresholds of the scale
+with 8 fractional bits (R from 0 to 16). Done directly, that needs a 26-bit
+squarer and 64-bit products. We normalize first. With n the bit length of S1
+and e = max(0, n - 12), the evaluator uses a = S1 >> e (12 bits at most) and
+b = S2 >> 2e, and tests b << (8 + log2 M) against T a\ :sup:`2`. The exact
+rule, with its truncation, is the one of *Interface of the spectral kurtosis
+RFI flagger*, section Spectral kurtosis flags, and the reference model matches
+it bit for bit.
+
+The products then stay narrow:
+
+* a\ :sup:`2` is a 12x12 square, 24 bits.
+* T_lo a\ :sup:`2` and T_hi a\ :sup:`2` are two 12x24 products of 36 bits,
+  each split into two 12x12 multiplies.
+* b fits in 24 bits. S2 is at most S1\ :sup:`2`, which is below
+  2\ :sup:`2n`, so b is below 2\ :sup:`2n - 2e`, which is at most 2\ :sup:`24`.
+  The RTL keeps one overflow bit above those 24 bits so that the result stays
+  exact for any 41-bit input.
+
+For example, take a 1x1 cell (M = 16) of noise with a mean power of 2,000.
+S1 = 32,000 has 15 bits, so e = 3 and a = 4,000. With S2 = 128,000,000,
+b = 2,000,000 and b << 12 = 8.19 x 10\ :sup:`9`. At the reset thresholds
+(T_lo = 0x100, T_hi = 0x400) the bounds are 256 x 1.6 x 10\ :sup:`7` =
+4.10 x 10\ :sup:`9` and 1024 x 1.6 x 10\ :sup:`7` = 1.64 x 10\ :sup:`10`, so the
+cell is clean, with R = 2.0.
+
+The pipeline has six register stages (``EVAL_DEPTH`` in ``sk_pkg``): exponent,
+normalization, square, threshold partial products, the two bounds, and the
+compare. Each stage holds about 6 ns of logic at most at the slow corner. It
+takes one group a cycle and carries a 16-bit tag for the caller. The caller
+applies the scale enable and counts the flags. A group with S1 = 0 is never
+flagged, which the formula gives by itself. The depth only moves W.
+
+Settings, status and readback
+-----------------------------
+
+Header slots 512 to 515 carry the timestamp and slots 516 to 527 up to six
+packets. The packet format, the registers and the status words are specified in
+the interface specification.
+
+Writes to ``CONTROL`` and the thresholds are held and loaded together at the
+end of frame 3 of a span. The evaluations that use span s's cells run from
+frame 64s+16 (the 1x1 groups of block 0) to frame 64(s+1)+2 (the 4x4 and 4x16
+groups), and their last mask writes end early in frame 64(s+1)+3, at slot
+W - 17. The first integral of span s+1 is read from the accumulator and shifted
+in frame 64(s+1)+4. The end of frame 3 is the one point that falls between
+both, so every evaluation of a span uses one set of thresholds and enables, and
+every integral of a span uses one output shift.
+
+================================  ==========================================
+Write in the header of            Takes effect at the end of
+================================  ==========================================
+frames 0 to 2 of span s           frame 3 of span s
+frame 3 or later of span s        frame 3 of span s+1
+================================  ==========================================
+
+The header of frame 3 arrives in its last 16 slots, so a packet there could land
+in the same cycle as the load. To keep the rule simple, writes from frame 3 on
+wait for the next span (finding C5). The output shift of the span being written
+into the delay buffer and that of the span being sent are kept in two registers,
+selected by span parity.
+
+A read leaves a pending reply. The egress samples the status words in slot 512
+of each output frame, which is input cycle T + 512, takes the pending reply into
+them and frees the pending register. A read after that belongs to the next
+output frame, and a read that replaces a pending one is counted in
+``DROPPED_READS`` (findings R4 and C4).
+
+Framing errors
+--------------
+
+The input side checks ``west_sof`` in every slot. On a framing error it drops the
+work in progress and waits for the next sof, as after reset, while its frame
+timer keeps counting. The interface specification, section Framing, lists what
+survives. In short, an output frame that has started runs to its end, flags of
+earlier frames still reach the mask memory, and settings, last clean means,
+counters and the pending reply are kept (findings R3, C2 and C3). When a new
+stream starts, the frame timer and the output frames follow its frame count,
+so the fixed latency holds again from its first integral (finding C1). An output
+frame is started at slot 0 of its p = 3 frame even when that slot's sof is
+missing.
+
+Latency
+-------
+
+The 4x4 and 4x16 flags of span s need all 64 frames of the span. The last 4x4
+partial sum is added in frame 64(s+1), read and evaluated in frame 64(s+1)+2,
+and written to the mask by early frame 64(s+1)+3. The first integral of span s
+ends in frame 64s+3, so frame 64s+67 is the earliest frame in which it can leave
+with all its flags. Every integral then waits the same 64 frames:
+
+    64 x 528 = 33,792 cycles
+
+Slot j of the output frame tied to input frame f leaves 8 cycles after slot 0 of
+frame f plus j, so channel c leaves 33,792 + 8 = 33,800 cycles after its last
+sample. The 8 cycles are the output pipeline: the delay and mask reads of
+channel c are issued near slot c of the p = 3 frame, their data is registered
+two cycles later, and the flag test, the replacement with rescaling, and the
+east registers take the rest. The dedispersion engine would accept a constant
+of up to 12 cycles, and the interface fixes it at 8. The bench reports the latency that
+every integral showed.
+
+Clocking
+--------
+
+There is one clock, ``clk``, and no asynchronous clock. The two modes are
+``func`` (``scan_en`` = 0, ``test_mode`` = 0) at 8.658 ns and ``shift``
+(``scan_en`` = 1, ``test_mode`` = 1) at 40 ns.
+
+Clock gates
+~~~~~~~~~~~
+
+Clock gates are ``sk_clock_gate`` instances of the kit's latch-based gate
+``sg13g2_slgcp_1``, with ``scan_en`` on the test enable (SCE), so every gate is
+open during shift. Each gate has an enable driven by the function:
+
+======================================  ==============================================
+Gated registers                         Enabled in
+======================================  ==============================================
+pyramid and evaluator                   frames 16b to 16b+2 and the pipeline tail
+delay write registers                   p = 0 frames
+output registers                        output frames
+configuration registers                 a write packet or the span load
+======================================  ==============================================
+
+Macro clock offset
+~~~~~~~~~~~~~~~~~~
+
+The macros sample their inputs late and deliver read data late, and both bind
+at this clock. The figures below are read from the kit's Liberty models of the
+SRAMs at typical slews and loads and are estimates until a routed run confirms
+them.
+
+=========================================  ======================  ======================
+Liberty figure                             Slow (1.08 V, 125 C)    Fast (1.32 V)
+=========================================  ======================  ======================
+DOUT after clock, 512-word macros          6.4 to 6.9 ns           about 2.4 ns
+DOUT after clock, 256x64 macros            5.0 to 5.5 ns           1.85 to 2.0 ns
+DIN and BM hold                            1.0 to 1.05 ns          about 0.4 ns
+ADDR hold                                  about 0.85 ns           about 0.35 ns
+DIN, BM and ADDR setup                     negative                negative
+MEN, WEN and REN setup                     up to 0.45 ns           about 0.2 ns
+Scan flop clock to Q, light load           about 0.40 ns           about 0.17 ns
+Scan flop setup                            about 0.3 ns            about 0.1 ns
+=========================================  ======================  ======================
+
+With the macros clocked 0.3 to 0.6 ns ahead of the registers, as first
+planned, all 1,024 written DIN and BM pins missed hold by 0.12 to 0.42 ns and
+would have needed about 1,100 delay cells (finding R8). Instead the macro clock
+pins are clocked about 0.8 ns ahead of the registers at the slow corner. The
+offset is built from clock buffers, which are about 2.3 times faster at the fast
+corner, so there it is about 0.35 ns. That clears the input hold without delay cells and gives the
+same 0.8 ns to the read path.
+
+Write path, hold, from a register to a macro input (DIN and BM):
+
+=====================================  ============  ============
+Step                                   Slow (ns)     Fast (ns)
+=====================================  ============  ============
+Macro clock edge                       -0.80         -0.35
+Hold requirement plus 0.05 ns          +1.10         +0.45
+Required data arrival                  0.30          0.10
+Clock to Q with 5% early derate        0.38          0.16
+Hold slack, before clock-path derate   +0.08         +0.06
+=====================================  ============  ============
+
+The ADDR pins have about 0.2 ns more at the slow corner. The slack is small, so
+0.8 ns at slow and 0.35 ns at fast are minimum offsets, and the derate on the
+unshared part of the two clock branches comes out of them. A larger offset costs little, because it only
+takes time from paths into the macros, which start at registers.
+
+Write path, setup, at the slow corner:
+
+==========================================  ============
+Step                                        ns
+==========================================  ============
+Period                                      8.658
+Macro clock edge ahead of the registers     -0.80
+Setup uncertainty                           -0.26
+MEN and WEN setup (worst)                   -0.45
+Required arrival at the macro               7.15
+Clock to Q, 0.45 ns loaded, 5% derate       -0.47
+Left for logic and wire, after 5% derate    6.36
+==========================================  ============
+
+DIN, BM and ADDR have negative setup and 0.4 ns more. So over 6 ns remain for
+the paths into the macros.
+
+Read path, setup, from a 512-word macro to its capture register at the slow
+corner:
+
+==========================================  ============
+Step                                        ns
+==========================================  ============
+Macro clock edge                            -0.80
+DOUT, 6.86 ns worst with 5% derate          +7.20
+Wire to a flop within 50 um (estimate)      +0.05
+Data arrival                                6.45
+Period less setup uncertainty               8.40
+Capture flop setup                          -0.30
+Required arrival                            8.10
+Slack                                       1.65
+==========================================  ============
+
+Without the offset the slack would be 0.85 ns. The read data is registered in a
+flop within about 50 um of its pin, which the wrapper provides. No logic comes
+between DOUT and that flop. At the fast corner the earliest read data arrives
+1.85 ns x 0.95 - 0.35 ns = 1.4 ns after the register clock, far beyond the
+capture flop's hold. The 256x64 macros are faster by 1.4 ns and have more room.
+
+The flow builds the register tree first and then hangs the macro clock pins on
+a tree node that leads the mean register arrival by the offset. The project's
+skew script measures the offset at both corners after the tree is built.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers.
+
+* Input. 8.658 - 3.5 - 0.26 = 4.9 ns from the west pins to the setup of the
+  first register. The west registers take ``west_sof`` and ``west_data`` from
+  the pins with nothing but wire and buffers in between.
+* Output. 8.658 - 4.3 - 0.26 = 4.1 ns from the clock of the last register to the
+  east pins. Every east output is driven straight from a register, so the path
+  is a clock to Q and a wire.
+
+Both budgets are generous, provided the port registers sit at their edges and
+near the mean clock arrival. The ingress is therefore in band B2 beside the west
+pins and the egress in band B1 beside the east pins.
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released through ``sk_reset_sync``, a
+two-flop synchronizer. Its output is the asynchronous reset of every register
+that needs one. In ``shift`` (``test_mode`` = 1) a multiplexer passes ``rst_n``
+itself, so that scan controls the reset directly. The minimum length of
+``rst_n``, the first cycle after reset and what the block does in it are given
+in the interface specification, section Reset. The mask memory's clearing sweep
+starts in that first cycle and takes 512 cycles.
+
+Test
+----
+
+The block has full scan with eight chains of about equal length, stitched by the
+flow. ``scan_in[7:0]`` and ``scan_out[7:0]`` are on the south edge, and
+``scan_out`` is tied low in the RTL until the flow connects the chains.
+``scan_en`` is also the test enable of every clock gate, so all registers shift
+in ``shift``. The wrappers hold every macro's MEN low while ``scan_en`` is high,
+so shifting never reads or writes a macro. A project script simulates a shift
+through every chain.
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The outline is 1.6:1, long east-west, at 53% utilization, where utilization
+counts cells and macros over the core area:
+
+    core area = (cell area + macro area) / 0.53
+
+    width = sqrt(1.6 x core area), height = width / 1.6
+
+With the planned 31,000 instances at about 17 um\ :sup:`2` each, the cells take
+0.527 mm\ :sup:`2`. With the 1.39 mm\ :sup:`2` of macros the core is 3.62
+mm\ :sup:`2`, or about 2,405 x 1,503 um. This is the estimate of this document.
+The floorplan generator computes the core from the measured cell area of the
+synthesized netlist, and the README's table carries the measured figures. Note
+that the cells alone fill only about 24% of the area that the macros leave free.
+
+Macro rows and bands
+~~~~~~~~~~~~~~~~~~~~
+
+The macros are blockages on Metal1 to Metal4 and carry all their pins on one
+edge (the south edge in R0). Metal5 is the only horizontal signal layer that may
+cross a macro, and no vertical signal layer can. We therefore place the macros
+in four rows so that every pin edge faces one of two horizontal logic bands and
+no pin edge faces another macro:
+
+* The north row is in R0, pins facing south, flush with the north core edge.
+* The middle row is two macros back to back, the upper one in MX with its pins
+  facing north and the lower one in R0 with its pins facing south.
+* The south row is in MX, pins facing north, flush with the south core edge.
+
+Band B2 lies between the north and middle rows, and band B1 between the middle
+and south rows. The columns follow the data flow from west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Column (width)
+     - North row (R0)
+     - Middle row, upper (MX)
+     - Middle row, lower (R0)
+     - South row (MX)
+   * - West (685.5 um)
+     - ACC_S2
+     - ACC_S1
+     - ACC_INT
+     - free
+   * - Middle (784.5 um)
+     - PYR_A
+     - PYR_B
+     - DLY0
+     - DLY1
+   * - East (784.5 um)
+     - free, evaluator
+     - MASK
+     - DLY2
+     - DLY3
+
+The west column sits flush with the west core edge and the east column with the
+east core edge. The middle column is centered between them, which leaves two
+equal channels. The rows are 219.8, 439.5 and 191.3 um tall, 850.7 um in all,
+and at the estimated core height each band is about 326 um tall.
+
+The bands are split by function. Band B2 holds the statistics path, which is
+ingress (with the west pins), S1 and S2, pyramid, evaluator, configuration and
+the mask memory. Band B1 holds the data path, which is the integral
+accumulator, the delay buffer and the egress (with the east pins). The free
+north slot of the east column gives the evaluator room beside B2, and the free
+south slot of the west column gives the integral accumulator and the south pins
+room beside B1. At ``NUM_SCALES`` = 3 the PYR_A slot is free as well.
+
+Channels and crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+A signal can cross the middle row only in a channel between two columns. The
+channels are at least 40 um wide and hold no cells. A 40 um channel has 83
+vertical tracks on each of Metal2 and Metal4 (0.48 um pitch), 166 in all.
+
+About 80 signals cross between the bands, at the two ends of the data flow:
+
+* At the west end, in the channel beside the west column, P and its strobes go
+  to the integral accumulator, and the top three S2 bits go to and from ACC_INT.
+* At the east end, in the channel beside the east column, the mask read data
+  and the status words go to the egress, and the last clean mean updates come
+  back to the mask memory.
+
+The first floorplan mixed the paths and needed about 200 crossings in two 40 um
+channels of 333 tracks in all, which the router could not be expected to
+finish (finding R6). A global route with no overflow in the channels is the run
+that covers this.
+
+Pins
+~~~~
+
+The west pins (``west_sof``, ``west_data``) are placed on the west edge across
+band B2, and the east pins (``east_valid``, ``east_sof``, ``east_data``,
+``east_flag``) on the east edge across band B1. The south pins (``clk``,
+``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) are placed on
+the part of the south edge that no macro covers, which is the free west slot,
+with ``clk`` nearest the west channel. The middle of the south edge is covered
+by DLY1, which is flush with the edge, so the clock enters beside the channel
+that carries its trunk to band B2.
+
+When the columns do not fit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three columns are 685.5 + 784.5 + 784.5 = 2,254.5 um wide and need
+2,334.5 um with two 40 um channels. At 53% and 1.6:1 the core is that wide only
+while the cell area is at least
+
+    0.53 x (2.3345 mm)\ :sup:`2` / 1.6 - 1.389 mm\ :sup:`2` = 0.42 mm\ :sup:`2`,
+
+or 13.4 um\ :sup:`2` for each of 31,000 instances (finding R7). The generator
+never changes the utilization or the aspect ratio to make room. Where the
+columns are too wide, it places the macros in rows of mixed widths, with two
+narrow macros and one wide one in a column grid of 685.5, 685.5 and 784.5 um
+(2,155.5 um), and keeps every pin edge on a band.
+
+The two halves of the middle row must leave the same channels open, so the lower
+half can hold only one wide macro, and the south row holds at most two (three
+are 2,353.5 um). Band B1 therefore has room for three of the four delay macros
+and for two narrow ones. In the fallback DLY3 faces band B2 from the north row
+and MASK faces band B1 from the middle row:
+
+=========================  ==================================  ==========
+Row                        Macros, west to east                Width (um)
+=========================  ==================================  ==========
+North (R0)                 PYR_A, DLY3                         1,569.0
+Middle, upper (MX)         ACC_S2, ACC_S1, PYR_B               2,155.5
+Middle, lower (R0)         ACC_INT, MASK, DLY0                 2,155.5
+South (MX)                 DLY1, DLY2                          1,569.0
+=========================  ==================================  ==========
+
+The north and south rows need no channels, since nothing crosses them, and they
+sit at the east end of their edges, which leaves the west part of the south edge
+free for the south pins. With MASK in band B1, the mask read data and the last
+clean mean updates stay in B1, and the flag writes cross instead. The delay
+traffic of DLY3 (the 16-bit integral going in and the 16-bit lane coming out,
+with their strobes and address) crosses too, so there are about 100 crossings,
+in two channels of 333 tracks in all at their narrowest. This arrangement needs
+2,235.5 um with its channels, which holds down to a cell area of about
+0.27 mm\ :sup:`2` (8.6 um\ :sup:`2` an instance). Below that the generator
+stops with an error. The runs that cover this are the generator on the first
+synthesis's area and once on a deliberately small area, where it must fail.
+
+Macros sit on the placement grid, and the channels are placement blockages.
+
+Power grid
+----------
+
+The grid has three layers:
+
+* Metal1 follow-pin rails on every cell row.
+* Metal5 horizontal straps over the whole core, VDD and VSS in pairs.
+* TopMetal1 vertical straps, which are the block's supply pins and connect down
+  to the Metal5 straps and the Metal1 rails.
+
+There is no TopMetal2 and no ring, because TopMetal2 belongs to the chip. The
+macros have their supply pins VDD!, VDDARRAY! and VSS! as vertical Metal4
+stripes, tied to VDD, VDD and VSS. The Metal5 straps cross those stripes and
+connect to them.
+
+VDDARRAY! covers only the array part of each macro. On PYR_A and PYR_B it is a
+window 73.3 um tall (146 um on the 512x64 macros and 166 um on the 512x32). A
+Metal5 pitch chosen for IR drop alone, say 100 um, can leave a window with no VDD
+strap across it, and then the array has no supply (finding R9). Each macro
+therefore gets its own macro grid of Metal5 straps, placed relative to its
+window, with at least one VDD and one VSS strap inside the window so that every
+VDDARRAY! stripe gets a via. A pitch of 30 um puts two of each across the
+shortest window. The CI supply check on the placed design and sign-off's macro
+and grid checks cover this.
+
+The 3% static drop is 36 mV at the nominal 1.2 V. It binds little. The largest
+macro draws about 11 mW (9 mA) when accessed every cycle, estimated from the
+access energies in its typical Liberty model. That current spreads over the
+Metal5 straps that cross it, between TopMetal1 straps about 75 um apart, and a
+2 um Metal5 strap segment of that length has about 4 ohm. The drop in the
+straps and rails is then well under a millivolt, and sign-off measures the real
+figure from the workload's activity. Strap width and pitch are set by the
+array windows and by the Metal5 tracks that signals crossing the macros need,
+not by the drop.
+
+Figures and their sources
+-------------------------
+
+Until the runs exist, several figures in this document are estimates.
+
+=================================  ========================  ==============================================
+Figure                             Estimate here             Source of the measured figure
+=================================  ========================  ==============================================
+Cell area                          0.527 mm\ :sup:`2`        synthesis, in the README's table
+Core and die                       2,405 x 1,503 um core     floorplan generator, in the README's table
+Macro clock offset                 0.8 ns slow, 0.35 fast    skew script after the clock tree
+SRAM timing                        Liberty, as above         sign-off timing with extracted parasitics
+Macro power                        11 mW, busiest macro      sign-off power from the workload run
+Static IR drop                     under 1 mV of 36 mV       sign-off IR check
+=================================  ========================  ==============================================
