@@ -18,21 +18,60 @@
     "rtl/sk_flagger.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 8.658, "target_ns": 8.658}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.658,
+      "target_ns": 8.658
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "sk_flagger_tb",
-    "files": ["tb/sk_flagger_tb.sv"],
+    "files": [
+      "tb/sk_flagger_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=all_flagged",
+      "+test=shift_change",
+      "+test=framing",
+      "+test=readback",
+      "+test=reset",
+      "+test=config",
+      "+test=extremes",
+      "+test=mixed"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/sk_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/sk_flagger.sdc"]},
-  "goal": {"figure": "bench_latency_cycles", "claimed": 33800},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/sk_flagger.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": 33800
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

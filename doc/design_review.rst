@@ -128,10 +128,15 @@ flagger*. One finding of one search never arrived and is not recorded.
        new stream, the integrals of that stream leave at another distance from
        their samples and the fixed latency is broken.
      - serious
-     - Output frames follow the frame count of the new stream. An output frame
-       that has already started finishes first.
+     - The output timer is set to the new stream's p = 3 frames when the
+       stream reaches its frame 3. An output frame that has already started
+       finishes first. Realigning at the stream's start instead would have
+       broken R3 again: a channelizer that restarts every frame would never
+       reach frame 3, and no status word would leave, so the timer keeps
+       running freely until then.
      - Framing-error run, with the latency checked on the first integral after
-       each restart.
+       each restart, and with sixteen 529-slot frames in which status words
+       must keep leaving every fourth frame.
    * - C2
      - Whether the settings and the last clean means survive a framing error
        was left open, so the RTL and the model could differ after any error.

@@ -89,12 +89,20 @@ output is 0.
 Output frames
 -------------
 
-After reset the input side runs a free timer of 528-slot frames (see `Reset`_),
-and an output frame is tied to every input frame with p = 3, so status words
-leave every fourth frame even when no stream is coming in. An output frame
-starts in its slot 0 and always runs to its slot 527, whatever happens at the
-west port meanwhile. It is started at slot 0 of the p = 3 frame even when that
-slot's sof is missing.
+Output frames are counted by an output timer of 528-slot frames with phases 0
+to 3. It starts with reset (see `Reset`_) and runs freely, and an output frame
+starts at slot 0 of each of its phase-3 frames, so status words leave every
+fourth frame even when no stream is coming in. When a stream reaches slot 0 of
+its frame 3, the timer is set to slot 0 of phase 3, so that from then on output
+frames start in the stream's p = 3 frames (this happens also when that slot's
+sof is missing). A stream that breaks off before its frame 3 leaves the timer
+alone, so a channelizer that restarts every frame still sees status words.
+
+An output frame starts in its slot 0 and always runs to its slot 527, whatever
+happens at the west port meanwhile. It is started at slot 0 of a p = 3 frame
+even when that slot's sof is missing. When the timer is set while an output
+frame started less than 528 cycles before, no output frame starts then, and
+the next one starts four frames later.
 
 An output frame carries integrals when its frame f is frame 4k+67 of a stream
 (so f is at least 67) and the stream had no framing error before slot 0 of
@@ -271,15 +279,14 @@ Framing
 The input side is either waiting or running. After reset it is waiting.
 
 * Waiting: the first cycle with ``west_sof`` high is slot 0 of frame 0 of a
-  new stream, and the input side is running. The free timer restarts there,
-  so no output frame starts in that cycle even if the timer was at slot 0 of a
-  p = 3 frame.
+  new stream, and the input side is running. The output timer is not changed
+  by this (see `Output frames`_).
 * Running: ``west_sof`` must be high in slot 0 of every frame and low in every
   other slot. A sof in another slot, or a missing one in slot 0, is a framing
   error.
 
 On a framing error ``FRAMING_ERRORS`` counts one, the input side drops the work
-in progress and waits, and its frame timer goes on counting 528-slot frames
+in progress and waits, and the output timer goes on counting 528-slot frames
 from where it was. The sof that was out of place is not accepted, so the next
 sof starts the new stream. After a missing sof in slot 0, a sof in slot 1 is
 accepted at once.
@@ -293,9 +300,8 @@ What a framing error leaves alone:
 * settings in force and waiting, last clean means, counters and the pending
   reply.
 
-When a new stream starts, output frames follow its frame count: the first one
-starts in its frame 3. No integral leaves until the new stream's integral 0 is
-due in its frame 67.
+When a new stream reaches its frame 3, output frames follow its frame count. No
+integral leaves until the new stream's integral 0 is due in its frame 67.
 
 Reset
 -----
@@ -306,10 +312,10 @@ low. While it is low, every output is 0.
 
 Number the rising edges of ``clk`` after ``rst_n`` rises as 1, 2, 3, and so on.
 The west port is first sampled at edge 3, which gives the first cycle after
-reset. That cycle is slot 0 of frame 0 of the free timer, and a sof in it starts
-a stream at once. Any sof before it is ignored. The first status-only output
-frame then starts 3 x 528 + 8 cycles after that first cycle, unless a stream has
-started meanwhile.
+reset. That cycle is slot 0 of phase 0 of the output timer, and a sof in it
+starts a stream at once. Any sof before it is ignored. The first output frame
+starts 3 x 528 cycles after that first cycle (its slot 0 at the east port 8
+cycles later), whether or not a stream has started.
 
 In the first cycle after reset the mask memory starts a sweep that clears every
 word in 512 cycles. Accumulator, pyramid and delay memories are not cleared;

@@ -153,7 +153,12 @@ class SkFlagger:
         self.slot = 0
         self.frame = 0
         self.stream = None
-        self.output = None
+
+        # output timer, realigned to a stream at its frame 3
+        self.output_slot = 0
+        self.output_phase = 0
+        self.output_start = None
+        self.outputs = []
 
         self.shadow = Settings(self.num_scales)
         self.in_force = Settings(self.num_scales)
@@ -179,47 +184,59 @@ class SkFlagger:
 
         # east port
         out = IDLE
-        output = self.output
-        if output is not None:
+        for output in self.outputs:
             j = now - output.start - LATENCY
+            if j == STATUS_SAMPLE - LATENCY:
+                self._sample_status(output)
             if j >= 0:
-                if j == STATUS_SAMPLE - LATENCY:
-                    self._sample_status(output)
                 out = output.slots[j]
                 if j == FRAME_SLOTS - 1:
-                    self.output = None
+                    self.outputs.remove(output)
+                break
 
         # west port
         if self.hold:
             self.hold -= 1
             return out
         slot = self.slot
-        if self.running and 0 < slot < CHANNELS and not sof:
+        if self.running and 0 < slot < CHANNELS and not sof and self.output_slot:
             self.stream.samples[slot] = data
             self.slot = slot + 1
         else:
             self._input(sof, data, now)
+
+        # output timer
+        self.output_slot += 1
+        if self.output_slot == FRAME_SLOTS:
+            self.output_slot = 0
+            self.output_phase = (self.output_phase + 1) % 4
         return out
 
     def _input(self, sof, data, now):
         slot = self.slot
+        was_running = self.running
+        if not was_running and sof:
+            self._start_stream()
+            slot = 0
 
-        # framing and output frame start
-        if not self.running:
-            if sof:
-                self._start_stream()
-                slot = 0
-            elif slot == 0 and self.frame % 4 == 3:
-                self._start_output_frame(now, False)
-        elif slot == 0:
-            if self.frame % 4 == 3:
-                self._start_output_frame(now, self.frame >= FIRST_OUTPUT_FRAME)
-            if sof:
-                self._start_frame()
+        # output frame start, before a framing error in this slot
+        frame_start = was_running and slot == 0
+        if frame_start and self.frame == 3:
+            self.output_slot = 0
+            self.output_phase = 3
+            self._note("output timer follows the stream")
+        if self.output_slot == 0 and self.output_phase == 3:
+            if self.output_start is not None and now - self.output_start < FRAME_SLOTS:
+                self._note("output frame still running, none starts")
             else:
+                self._start_output_frame(now, frame_start and self.frame >= FIRST_OUTPUT_FRAME)
+
+        # framing
+        if was_running:
+            if slot == 0 and sof:
+                self._start_frame()
+            elif slot == 0 or sof:
                 self._framing_error(slot)
-        elif sof:
-            self._framing_error(slot)
 
         # slot contents
         if self.running:
@@ -399,9 +416,10 @@ class SkFlagger:
     # output frames
 
     def _start_output_frame(self, now, with_integrals):
+        self.output_start = now
         if not with_integrals:
             self._note("status-only output frame")
-            self.output = OutputFrame(now, [STATUS_ONLY_START] + [IDLE] * (CHANNELS - 1))
+            self.outputs.append(OutputFrame(now, [STATUS_ONLY_START] + [IDLE] * (CHANNELS - 1)))
             return
 
         stream = self.stream
@@ -422,7 +440,7 @@ class SkFlagger:
         slots = [(1, 0, flag, value) for flag, value in zip(flagged.astype(int).tolist(), sent.tolist())]
         slots[0] = (1, 1) + slots[0][2:]
         self._note(f"output frame with integral {k}")
-        self.output = OutputFrame(now, slots, k, stream.timestamps.pop(k), shift)
+        self.outputs.append(OutputFrame(now, slots, k, stream.timestamps.pop(k), shift))
 
     def _sample_status(self, output):
         present = output.integral is not None

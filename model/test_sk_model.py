@@ -173,11 +173,23 @@ def test_missing_sof_then_sof_in_slot_1():
     stimulus = stream(5)[:-8] + [(1, 0, 0)] + frames(4) + [(1, 0, 0)] * 8
     outputs = SkFlagger.run(stimulus)
 
-    # the stream restarts one cycle late and output frames follow it
+    # the free timer sends its frame 7, then output frames follow the new stream from its frame 3
     restart = FIRST_CYCLE + 5 * FRAME_SLOTS + 1
-    assert outputs[FIRST_CYCLE + 7 * FRAME_SLOTS + 8] == (0, 0, 0, 0)
+    assert outputs[FIRST_CYCLE + 7 * FRAME_SLOTS + 8] == (0, 1, 0, 0)
     start = restart + 3 * FRAME_SLOTS + 8
     assert outputs[start] == (0, 1, 0, 0)
     status = [outputs[start + slot][3] for slot in range(512, 528)]
     assert status[11] == 1
     assert status[15] == 0x48
+
+
+def test_status_frames_go_on_under_long_frames():
+    long_frame = [(1, 1, 0)] + [(1, 0, 0)] * FRAME_SLOTS
+    stimulus = stream(1) + long_frame * 24
+    outputs = SkFlagger.run(stimulus)
+
+    # every 529-slot frame restarts the stream, yet the free timer keeps sending status
+    starts = [cycle for cycle, out in enumerate(outputs) if out and out[1]]
+    assert len(starts) == 6
+    assert all(later - earlier == 4 * FRAME_SLOTS for earlier, later in zip(starts, starts[1:]))
+    assert status_words(outputs, 23)[5 + 6] >= 20
