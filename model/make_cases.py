@@ -181,9 +181,13 @@ class Sky:
 # channelizer: frames, headers and faults as the block sees them
 
 class Channelizer:
-    def __init__(self, sky, seed, timestamp=0x0123_4567_89AB_0000):
+    def __init__(self, sky, seed, timestamp=None):
         self.sky = sky
         self.rng = np.random.default_rng(seed)
+
+        # a start time of its own for each case, so every timestamp bit takes both values
+        if timestamp is None:
+            timestamp = int(self.rng.integers(0, 1 << 62))
         self.timestamp = timestamp
         self.frames_sent = 0
         self.rst = []
@@ -444,6 +448,7 @@ def readback(scales):
         36: [read(0xFF, 0xFFFF), read(DROPPED_READS)],
         40: [write(CONTROL, control(0x00, 1)), read(CONTROL), write(CONTROL, control(0x0F, 0))],
         44: [read(t_lo(2)), write(t_lo(2), 0x080), read(t_lo(2)), write(t_lo(2), 0x0FF)],
+        46: [write(CONTROL, control(0x1F, 2)), read(CONTROL)],
         48: [read(t_lo(1))],
     }
     channelizer.reset()
