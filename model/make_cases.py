@@ -665,7 +665,7 @@ def summarize(outputs):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="tests/cases", help="folder for the .hex files")
-    parser.add_argument("--scales", type=int, nargs="+", default=[4], choices=[3, 4, 5])
+    parser.add_argument("--scales", type=int, nargs="+", default=[5], choices=[3, 4, 5])
     parser.add_argument("--only", nargs="+", choices=sorted(CASES), help="cases to write")
     args = parser.parse_args()
 
@@ -676,7 +676,7 @@ def main():
             began = time.monotonic()
             stimulus = CASES[name](scales).stimulus()
             outputs = SkFlagger.run(stimulus, num_scales=scales)
-            stem = name if scales == 4 else f"{name}_s{scales}"
+            stem = name if scales == 5 else f"{name}_s{scales}"
             (out / f"{stem}.in.hex").write_text(
                 "".join(in_line(*step) + "\n" for step in stimulus) + "F0000\n")
             (out / f"{stem}.out.hex").write_text(

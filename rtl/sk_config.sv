@@ -3,7 +3,7 @@
 // set is staged at the end of frame 2 of every span and put in force at the end of frame 3,
 // together with the span's output shift, which is kept for two spans by span parity.
 module sk_config #(
-  parameter int NUM_SCALES = 4
+  parameter int NUM_SCALES = 5
 ) (
   input  logic              clk,
   input  logic              rst_n,

@@ -4,7 +4,7 @@
 // registers 8 cycles after slot 0 of its input frame plus j, with the integral, flag and
 // replacement from the mask unit in slots 0 to 511 and the status words sampled in slot 512.
 module sk_egress #(
-  parameter int NUM_SCALES = 4
+  parameter int NUM_SCALES = 5
 ) (
   input  logic             clk,
   input  logic             rst_n,

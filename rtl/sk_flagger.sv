@@ -1,6 +1,6 @@
 // Multi-scale spectral kurtosis RFI flagger
 module sk_flagger #(
-  parameter int NUM_SCALES = 4
+  parameter int NUM_SCALES = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -6,7 +6,7 @@
 module sk_mask
   import sk_pkg::*;
 #(
-  parameter int NUM_SCALES = 4
+  parameter int NUM_SCALES = 5
 ) (
   input  logic             clk,
   input  logic             rst_n,

@@ -7,7 +7,7 @@
 module sk_pyramid
   import sk_pkg::*;
 #(
-  parameter int NUM_SCALES = 4
+  parameter int NUM_SCALES = 5
 ) (
   input  logic              clk,
   input  logic              gated_clk,

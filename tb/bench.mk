@@ -25,8 +25,8 @@ cases:
 # build folder with NUM_SCALES set on the dut instance.
 scales:
 	test -n "$(PDK_ROOT)" && test -f $(CELL_VERILOG)/sg13g2_stdcell.v
-	$(PYTHON) model/make_cases.py --out $(BENCH_CASES) --scales 3 5 --only $(BENCH_SCALE_CASES)
-	set -e; for n in 3 5; do \
+	$(PYTHON) model/make_cases.py --out $(BENCH_CASES) --scales 3 4 --only $(BENCH_SCALE_CASES)
+	set -e; for n in 3 4; do \
 	  dir=$(BENCH_BUILD)/scales_$$n; \
 	  mkdir -p $$dir; \
 	  sed 's/^\(\s*\)sk_flagger dut (/\1sk_flagger #(.NUM_SCALES('$$n')) dut (/' tb/sk_flagger_tb.sv > $$dir/sk_flagger_tb.sv; \
@@ -34,7 +34,7 @@ scales:
 	  verilator $(VERILATOR_BENCH_FLAGS) -Mdir $$dir/obj $(BENCH_RTL) $(BENCH_MODELS) $$dir/sk_flagger_tb.sv \
 	    > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
 	done
-	failed=0; for n in 3 5; do \
+	failed=0; for n in 3 4; do \
 	  dir=$(BENCH_BUILD)/scales_$$n; \
 	  for test in $(BENCH_SCALE_CASES); do \
 	    $$dir/obj/Vsk_flagger_tb +test=$$test +scales=$$n +period_ns=$(BENCH_PERIOD_NS) +verilator+quiet \

@@ -45,7 +45,7 @@ module sk_flagger_tb;
 
   // run options
   string test_name = "";
-  int    num_scales = 4;
+  int    num_scales = 5;
   real   period_ns = 8.658;
   bit    measure_figures = 1'b0;
 
@@ -328,9 +328,9 @@ module sk_flagger_tb;
     real   window_frames;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("scales=%d", num_scales)) num_scales = 4;
+    if (!$value$plusargs("scales=%d", num_scales)) num_scales = 5;
     measure_figures = test_name == "workload";
-    if (num_scales == 4) case_name = test_name;
+    if (num_scales == 5) case_name = test_name;
     else case_name = $sformatf("%s_s%0d", test_name, num_scales);
 
     if (!load_vectors({"tests/cases/", case_name, ".in.hex"}, 1'b0)) return;
