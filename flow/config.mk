@@ -1,0 +1,67 @@
+# ORFS settings of sk_flagger, by stage
+
+export DESIGN_NAME = sk_flagger
+export PLATFORM = ihp-sg13g2
+
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
+export PROJECT_ROOT FLOW_BUILD
+
+# Kit views
+KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# Corners
+# The stock flow repairs one corner; hold is repaired at fast and setup at slow.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/layer_rc.tcl
+
+# Synthesis
+# Yosys maps against the slow corner, which sets the clock.
+export LIB_FILES = $(SLOW_LIB_FILES)
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+NUM_SCALES ?= 5
+export VERILOG_TOP_PARAMS = NUM_SCALES $(NUM_SCALES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/sk_flagger.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8658
+
+# The default ABC script gives slow logic on this kit; ABC_AREA selects the one that maps for delay.
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+# flow/floorplan.py writes the outline and these two scripts from the synthesized database.
+-include $(FLOW_BUILD)/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(FLOW_BUILD)/macro_placement.tcl
+export IO_CONSTRAINTS = $(FLOW_BUILD)/io_constraints.tcl
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_replace.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# Placement
+# Cells fill about a quarter of the free core, so the target density sets how far logic spreads from the macro pins.
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+
+# Clock tree
+# The macros sample DIN and BM late (up to 1.2 ns of hold at slow), so their clock pins run about
+# 0.8 ns ahead of the registers at the slow corner (about 0.35 ns at fast). The stock tree balances
+# them with the registers; flow/cts.tcl moves each to an earlier tap.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
