@@ -160,8 +160,10 @@ its exponent.
 Sizing parameter
 ~~~~~~~~~~~~~~~~
 
-``NUM_SCALES`` sets how many scales are built. The planned value is 4, and 3 and
-5 must elaborate and work as well.
+``NUM_SCALES`` sets how many scales are built. The plan started from 4, and 3
+and 5 must elaborate and work as well. The first synthesis gave 17,565, 19,645
+and 21,179 instances at 3, 4 and 5 scales (run r1), so the block is built with
+5, the value nearest the planned 31,000 instances.
 
 ===========  ==================================  ======  ========================
 NUM_SCALES   Scales                              Macros  Evaluator load, p = 1/2
@@ -394,8 +396,8 @@ The products then stay narrow:
 
 For example, take a 1x1 cell (M = 16) of noise with a mean power of 2,000.
 S1 = 32,000 has 15 bits, so e = 3 and a = 4,000. With S2 = 128,000,000,
-b = 2,000,000 and b << 12 = 8.19 x 10\ :sup:`9`. At the reset thresholds
-(T_lo = 0x100, T_hi = 0x400) the bounds are 256 x 1.6 x 10\ :sup:`7` =
+b = 2,000,000 and b << 12 = 8.19 x 10\ :sup:`9`. With T_lo = 0x100 and
+T_hi = 0x400 the bounds are 256 x 1.6 x 10\ :sup:`7` =
 4.10 x 10\ :sup:`9` and 1024 x 1.6 x 10\ :sup:`7` = 1.64 x 10\ :sup:`10`, so the
 cell is clean, with R = 2.0.
 
@@ -449,9 +451,11 @@ work in progress and waits for the next sof, as after reset, while its frame
 timer keeps counting. The interface specification, section Framing, lists what
 survives. In short, an output frame that has started runs to its end, flags of
 earlier frames still reach the mask memory, and settings, last clean means,
-counters and the pending reply are kept (findings R3, C2 and C3). When a new
-stream starts, the frame timer and the output frames follow its frame count,
-so the fixed latency holds again from its first integral (finding C1). An output
+counters and the pending reply are kept (findings R3, C2 and C3). Once a new
+stream reaches its frame 3, the output timer follows its frame count, so the
+fixed latency holds again from its first integral (finding C1). Until then the
+output timer runs on by itself, so a channelizer that restarts every frame still
+gets status words every fourth frame. An output
 frame is started at slot 0 of its p = 3 frame even when that slot's sof is
 missing.
 
