@@ -46,3 +46,9 @@ south edge of the middle macro row:
 .. image:: r3_congestion_estimate.png
 
 Not checked in this run: routing, extracted parasitics and the fast corner.
+
+The floorplan check (``scripts/check_floorplan.py``, run by CI on this
+database) was seen to fail twice on bad inputs built for the purpose: a
+database with PYR_B flipped and a cell moved into a channel, and one whose
+macro grid was built at a 100 um pitch, where it reported the VDDARRAY! stripes
+left without a via (the failing case of review finding R9).
