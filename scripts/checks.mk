@@ -1,0 +1,93 @@
+# Project checks beside sign-off: make checks, or make check-NAME
+
+CHECKS_BUILD = $(BUILD)/checks
+CHECKS_RESULTS = $(FLOW_RESULTS)
+CHECKS_OPENROAD = openroad -exit -no_splash -threads 4
+CHECKS_OPENROAD_PYTHON = openroad -python -exit -no_splash -threads 4
+CHECKS_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+CHECKS_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CHECKS_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+CHECKS_SRAM_MODELS = $(foreach macro,$(CHECKS_MACROS),$(CHECKS_SRAM)/$(macro).v) \
+	$(wildcard $(CHECKS_SRAM)/*_core_behavioral*.v)
+
+.PHONY: checks check-reset-x check-scan-shift check-clock check-rc-correlation check-stage-margins check-no-topmetal2
+
+checks: check-reset-x check-scan-shift check-clock check-rc-correlation check-stage-margins check-no-topmetal2
+
+# Four-state reset
+# The RTL's assertions see unknown enables before rst_n first falls, so their messages are
+# left out of the output. They stay in sim.log.
+RESET_X_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RESET_X_CYCLES = 40000
+
+check-reset-x:
+	mkdir -p $(CHECKS_BUILD)/reset_x
+	@echo "reading $(RESET_X_RTL)"
+	iverilog -g2012 -DFUNCTIONAL -o $(CHECKS_BUILD)/reset_x/sim.vvp -s sk_reset_x_tb tests/reset_x/sk_reset_x_tb.sv \
+	  $(RESET_X_RTL) $(CHECKS_SRAM_MODELS) $(CHECKS_CELLS)/verilog/sg13g2_udp.v $(CHECKS_CELLS)/verilog/sg13g2_stdcell.v \
+	  > $(CHECKS_BUILD)/reset_x/compile.log 2>&1 || { grep -v "sorry:\|warning:" $(CHECKS_BUILD)/reset_x/compile.log | tail -20; exit 1; }
+	vvp -n $(CHECKS_BUILD)/reset_x/sim.vvp +cycles=$(RESET_X_CYCLES) > $(CHECKS_BUILD)/reset_x/sim.log 2>&1; \
+	  grep -v "^ERROR:\|^ *Time:" $(CHECKS_BUILD)/reset_x/sim.log
+	grep -qx "RESET-X PASS" $(CHECKS_BUILD)/reset_x/sim.log
+
+# Scan shift through every chain of the latest netlist with scan
+SCAN_DATABASE = $(or $(firstword $(wildcard $(CHECKS_RESULTS)/6_final.odb $(CHECKS_RESULTS)/4_cts.odb \
+	$(CHECKS_RESULTS)/3_place.odb)),$(CHECKS_RESULTS)/6_final.odb)
+
+check-scan-shift:
+	mkdir -p $(CHECKS_BUILD)/scan
+	test -f $(SCAN_DATABASE)
+	$(CHECKS_OPENROAD_PYTHON) scripts/scan_netlist.py --database $(SCAN_DATABASE) \
+	  --netlist $(CHECKS_BUILD)/scan/netlist.v --chains $(CHECKS_BUILD)/scan/chains.txt
+	yosys -q -p "read_liberty -ignore_miss_func $(CHECKS_CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
+	  write_verilog -noattr $(CHECKS_BUILD)/scan/cells.v"
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
+	  --top-module sk_scan_shift_tb -Mdir $(CHECKS_BUILD)/scan/obj tests/scan_shift/sk_scan_shift_tb.sv \
+	  tests/scan_shift/sg13g2_slgcp_1.v $(CHECKS_BUILD)/scan/cells.v $(CHECKS_BUILD)/scan/netlist.v $(CHECKS_SRAM_MODELS) \
+	  > $(CHECKS_BUILD)/scan/build.log 2>&1 || { tail -20 $(CHECKS_BUILD)/scan/build.log; exit 1; }
+	$(CHECKS_BUILD)/scan/obj/Vsk_scan_shift_tb +chains=$(CHECKS_BUILD)/scan/chains.txt +verilator+rand+reset+2 \
+	  > $(CHECKS_BUILD)/scan/sim.log 2>&1; grep -v "^- " $(CHECKS_BUILD)/scan/sim.log
+	grep -qx "SCAN-SHIFT PASS" $(CHECKS_BUILD)/scan/sim.log
+
+# Clock tree at each corner, and utilization
+CLOCK_DATABASE = $(CHECKS_RESULTS)/4_cts.odb
+CLOCK_CORNERS = slow fast typ
+UTILIZATION_DATABASES = $(CHECKS_RESULTS)/3_place.odb $(CHECKS_RESULTS)/6_final.odb
+
+check-clock:
+	mkdir -p $(CHECKS_BUILD)/clock
+	test -f $(CLOCK_DATABASE)
+	failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_CORNER=$$corner PROJECT_ROOT=$(CURDIR) SIGNOFF_MODE=func \
+	    $(CHECKS_OPENROAD) scripts/clock_arrivals.tcl > $(CHECKS_BUILD)/clock/$$corner.log 2>&1 || failed=1; \
+	  grep -v "^\[INFO ODB\|^\[WARNING ORD-0039" $(CHECKS_BUILD)/clock/$$corner.log; \
+	  grep -q "^CLOCK PASS" $(CHECKS_BUILD)/clock/$$corner.log || failed=1; \
+	done; \
+	$(CHECKS_OPENROAD_PYTHON) scripts/utilization.py $(UTILIZATION_DATABASES) || failed=1; \
+	exit $$failed
+
+# Flow correlation on the final database
+RC_DATABASE = $(CHECKS_RESULTS)/6_final.odb
+RC_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+RC_LAYER_RC = flow/layer_rc.tcl
+
+check-rc-correlation:
+	mkdir -p $(CHECKS_BUILD)/rc
+	$(CHECKS_OPENROAD_PYTHON) scripts/rc_correlation.py --database $(RC_DATABASE) --rules $(RC_RULES) \
+	  --project $(CURDIR) --layer-rc $(RC_LAYER_RC) --spef $(CHECKS_BUILD)/rc/extracted.spef > $(CHECKS_BUILD)/rc/rc.log 2>&1; \
+	  status=$$?; grep -v "^\[INFO\|^\[WARNING ORD-0039" $(CHECKS_BUILD)/rc/rc.log; exit $$status
+
+# Stage margins; RECORD=1 adds this run to the runs table
+STAGE_SIGNOFF_REPORT = $(BUILD)/signoff/sk_flagger/report.json
+
+check-stage-margins:
+	$(PYTHON) scripts/stage_margins.py --results $(CHECKS_RESULTS) --signoff $(STAGE_SIGNOFF_REPORT) \
+	  --build $(CHECKS_BUILD)/stage $(if $(RECORD),--record runs/stage_margins.csv)
+
+# TopMetal2 belongs to the chip
+TOPMETAL2_GDS = $(CHECKS_RESULTS)/6_final.gds
+
+check-no-topmetal2:
+	test -n "$(PYTHON_EXE)"
+	$(PYTHON_EXE) scripts/check_topmetal2.py --gds $(TOPMETAL2_GDS) --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
