@@ -8,15 +8,17 @@ PYTHON ?= python3
 
 include tb/bench.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: help test model-test bench early signoff
 
 help:
-	@echo "make test        what CI runs: model checks, cases, sign-off of the sources and bench, NUM_SCALES 3 and 5, flow to global placement, early sign-off"
+	@echo "make test        what CI runs: model checks, cases, sign-off of the sources and bench, NUM_SCALES 3 and 4, flow through placement, early sign-off"
 	@echo "make cases       test vectors from the reference model"
-	@echo "make scales      bench at NUM_SCALES 3 and 5"
-	@echo "make synth | floorplan | place   flow stages"
-	@echo "make signoff     the whole sign-off from a clean checkout"
+	@echo "make scales      bench at NUM_SCALES 3 and 4"
+	@echo "make synth | floorplan | place | cts | grt | route | finish   flow stages"
+	@echo "make flow        every stage to GDS and the hand-off views in build/handoff"
+	@echo "make signoff     the flow, the whole sign-off and the project's own checks"
 
 model-test:
 	$(PYTHON) -m pytest -q model/test_sk_model.py
@@ -29,3 +31,14 @@ early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
 test: model-test bench scales place check-floorplan early
+
+# Whole sign-off
+# The command and every own check run even when one fails, and the target fails if any did.
+OWN_CHECKS = check-floorplan check-reset-x check-scan-shift check-clock check-rc-correlation \
+  check-stage-margins check-no-topmetal2
+
+signoff: flow
+	status=0; \
+	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/sk_flagger || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status

@@ -55,13 +55,31 @@ export IO_PLACER_V = Metal2
 # Cells fill about a quarter of the free core, so the target density sets how far logic spreads from the macro pins.
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+# Extraction at the slow corner sees about 12% more capacitance than the placement and global-route
+# estimates, so slew and capacitance are repaired to 20% under Liberty's limits.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # Clock tree
-# The macros sample DIN and BM late (up to 1.2 ns of hold at slow), so their clock pins run about
-# 0.8 ns ahead of the registers at the slow corner (about 0.35 ns at fast). The stock tree balances
+# The macros sample DIN and BM late (up to 1.2 ns of hold at slow), so their clock pins run at
+# least 0.8 ns ahead of the registers at the slow corner (0.35 ns at fast). The stock tree balances
 # them with the registers; flow/cts.tcl moves each to an earlier tap.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/report_stage.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Detailed route
+# Each antenna round after detailed routing reruns the router's first passes. Fill cells go in
+# after it, since diodes need free sites; FILL_CELLS comes from the cell lists and holds no
+# decap cells, which break M1.b on this kit.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Finish
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/report_stage.tcl

@@ -6,12 +6,14 @@ estimate_parasitics -placement
 
 # Macro clock taps
 # The macros need up to 1.2 ns of hold on DIN and BM at slow, so each takes its clock from the
-# ungated tree node whose slow arrival is nearest 0.8 ns ahead of the registers' mean, through
+# ungated tree node whose slow arrival leads the registers' mean by the offset below, through
 # a buffer of its own at its pins. The stock tree had balanced them with the registers.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set clock_port_net [[$block findBTerm clk] getNet]
-set macro_offset 0.8
+# The plan's 0.8 ns (0.35 ns at fast) is a minimum. The 5% derates on the unshared clock branches
+# take about 0.06 ns of it at fast, too much of the DIN hold margin, so we aim higher.
+set macro_offset 1.05
 # A buf_8 and its short wire add about this much at slow
 set tap_buffer_delay 0.3
 
@@ -66,8 +68,10 @@ foreach inst [$block getInsts] {
   foreach tap $taps {
     lassign $tap tap_inst arrival x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}]
-    # A millimetre of clock wire weighs as half a nanosecond of offset error
-    set cost [expr {abs($arrival + $tap_buffer_delay - $target) + $distance / 2000.0}]
+    # A millimetre of clock wire weighs as half a nanosecond of offset error. Falling short of the
+    # offset costs hold cells, overshooting only a little setup, so a late tap weighs three times.
+    set error [expr {$arrival + $tap_buffer_delay - $target}]
+    set cost [expr {($error > 0 ? 3.0 * $error : -$error) + $distance / 2000.0}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best $tap
@@ -89,6 +93,42 @@ foreach inst [$block getInsts] {
   incr index
 }
 
+# Clock gates far from their subtree
+# The placer can leave a gate beside its enable logic in the other band from its registers. The
+# weak gate cell then drives a route around the middle macro row, which the placement estimate
+# takes for a straight line and global routing showed to be four times as long. A strong buffer
+# at the gate drives that route instead.
+set gate_buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+set gate_index 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set output [[$inst findITerm GCLK] getNet]
+  lassign [$inst getLocation] gate_x gate_y
+  set loads {}
+  set farthest 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend loads $iterm
+    lassign [$iterm getAvgXY] found x y
+    set farthest [expr {max($farthest, abs($x - $gate_x) + abs($y - $gate_y))}]
+  }
+  if {$farthest < 200 * $units} continue
+
+  set buffer [odb::dbInst_create $block $gate_buffer_master clock_gate_buffer_$gate_index]
+  set net [odb::dbNet_create $block clock_gate_$gate_index]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $output
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $gate_x $gate_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 911 "clock gate [$inst getName]: buffered, subtree root [expr {$farthest / $units}] um away"
+  incr gate_index
+}
+
 # Tree branches left without sinks
 set removed 1
 while {$removed} {
@@ -106,12 +146,10 @@ while {$removed} {
 global_connect
 detailed_placement
 estimate_parasitics -placement
-foreach pin [all_registers -clock_pins] {
-  if {[string match "*u_macro/*" [get_full_name $pin]]} {
-    utl::info FLW 911 "macro clock: [get_full_name $pin] [format %.3f [expr {$register_mean - [get_property $pin arrival_max_rise]}]] ns ahead"
-  }
-}
 
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Stage figures
+source $::env(PROJECT_ROOT)/flow/report_stage.tcl

@@ -25,6 +25,10 @@ STATISTICS_SHARE = 0.7
 # One row of keep-out along every pin edge leaves the macro pins to the router
 PIN_KEEPOUT_ROWS = 1
 
+# Back to back, the two halves of the middle row keep this far apart: the kit's NW.b1 wants
+# 1.8 um of PWell between the macros' wells, which 1.44 um between DLY2 and MASK broke.
+BACK_TO_BACK_GAP = 1.8
+
 MACROS = {
     "u_acc_int": "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "u_acc_s1": "RM_IHPSG13_2P_512x32_c2_bm_bist",
@@ -271,7 +275,7 @@ def main():
         elif row == "middle_upper":
             y = back_to_back
         elif row == "middle_lower":
-            y = core[1] + snap_down(back_to_back - height - core[1], row_height)
+            y = core[1] + snap_down(back_to_back - BACK_TO_BACK_GAP - height - core[1], row_height)
         else:
             y = core[1]
         position["y"] = y
@@ -303,6 +307,11 @@ def main():
             if right - left >= LOGIC_GAP:
                 continue
             keepouts.append({"kind": "channel", "box": [left, min(west[1], east[1]), right, max(west[3], east[3])]})
+    # The gap inside the middle row may hold a row of sites, which no cell may take
+    for position in placed.values():
+        if position["row"] == "middle_lower" and position["box"][3] < back_to_back:
+            keepouts.append({"kind": "back to back", "box": [position["box"][0], position["box"][3],
+                                                          position["box"][2], back_to_back]})
     for role, position in placed.items():
         x0, y0, x1, y1 = position["box"]
         depth = PIN_KEEPOUT_ROWS * row_height

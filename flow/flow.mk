@@ -1,4 +1,4 @@
-# Physical flow of sk_flagger on ORFS: make synth | floorplan | place | cts | check-floorplan
+# Physical flow of sk_flagger on ORFS
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
@@ -9,14 +9,23 @@ FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/sk_flagger/base
 FLOW_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/sk_flagger/base
+FLOW_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/sk_flagger/base
 FLOW_PYTHON = openroad -python -exit -no_splash
+FLOW_GUI = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
 PLACED_ODB = $(FLOW_BUILD)/placed.odb
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+HANDOFF = $(FLOW_ROOT)/build/handoff
+STAMPS = $(FLOW_BUILD)/stamps
 
 # Cell lists
+# Written only when their content changes, so a fresh checkout does not restart synthesis.
 $(FLOW_BUILD)/cells.mk: $(FLOW_ROOT)/flow/cell_lists.py
 	mkdir -p $(FLOW_BUILD)
 	python3 $< --liberty $(FLOW_KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  --lef $(FLOW_KIT_CELLS)/lef/sg13g2_stdcell.lef --platform-config $(FLOW_PLATFORM)/config.mk --output $@
+	  --lef $(FLOW_KIT_CELLS)/lef/sg13g2_stdcell.lef --platform-config $(FLOW_PLATFORM)/config.mk --output $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
 
 -include $(FLOW_BUILD)/cells.mk
 
@@ -30,30 +39,118 @@ FLOW_ORFS = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
   TIEHI_CELL_AND_PORT="$(TIEHI_CELL_AND_PORT)" TIELO_CELL_AND_PORT="$(TIELO_CELL_AND_PORT)" \
   SKIP_REPORT_METRICS=1
 
-.PHONY: synth floorplan place cts check-floorplan
+# Stage inputs
+# A stage runs again only when the content of its inputs, or an earlier stage, changes. Its
+# .inputs file is rewritten only then, so the new file dates of a fresh checkout redo nothing.
+STAGE_FILES_synth = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)) $(FLOW_ROOT)/constraints/sk_flagger.sdc \
+  $(FLOW_BUILD)/cells.mk
+STAGE_TEXT_synth = NUM_SCALES=$(NUM_SCALES) NUM_CORES=$(NUM_CORES)
+STAGE_FILES_floorplan = $(addprefix $(FLOW_ROOT)/flow/,floorplan.py tracks.tcl fastroute.tcl scan_replace.tcl \
+  pdn.tcl layer_rc.tcl)
+STAGE_TEXT_floorplan = $(FLOORPLAN_ARGS)
+STAGE_FILES_place = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl report_placed.tcl save_images.tcl)
+STAGE_FILES_cts = $(addprefix $(FLOW_ROOT)/flow/,cts.tcl report_stage.tcl)
+STAGE_FILES_grt = $(addprefix $(FLOW_ROOT)/flow/,global_route.tcl clock_leaves.tcl report_stage.tcl)
+STAGE_FILES_route =
+STAGE_FILES_finish = $(addprefix $(FLOW_ROOT)/flow/,report_stage.tcl save_route_images.tcl)
+STAGE_FILES_handoff = $(addprefix $(FLOW_ROOT)/flow/,write_views.tcl write_abstract.tcl)
 
-synth: $(FLOW_BUILD)/cells.mk
-	$(FLOW_ORFS) synth
+$(STAMPS)/%.inputs: FORCE
+	@mkdir -p $(STAMPS)
+	@cd $(FLOW_ROOT) && python3 flow/stage_inputs.py $* --config flow/config.mk --build $(FLOW_BUILD) --output $@ \
+	  --text "$(STAGE_TEXT_$*)" $(STAGE_FILES_$*)
+
+$(STAMPS)/synth.inputs: $(FLOW_BUILD)/cells.mk
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: synth floorplan place cts grt route finish handoff flow pictures check-floorplan
+
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+grt: $(STAMPS)/grt.done
+route: $(STAMPS)/route.done
+finish: $(STAMPS)/finish.done
+handoff: $(STAMPS)/handoff.done
+flow: handoff
+
+# Synthesis
+$(STAMPS)/synth.done: $(STAMPS)/synth.inputs
+	$(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(FLOW_RESULTS)/1_synth.odb $(FLOW_BUILD)/synth.odb
 	$(FLOW_PYTHON) $(FLOW_ROOT)/flow/cell_count.py $(FLOW_BUILD)/synth.odb | tee $(FLOW_BUILD)/synth_cells.txt
+	touch $@
 
-floorplan: synth
+# Floorplan
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs $(STAMPS)/synth.done
 	$(FLOW_PYTHON) $(FLOW_ROOT)/flow/floorplan.py --database $(FLOW_BUILD)/synth.odb \
 	  --output $(FLOW_BUILD) $(FLOORPLAN_ARGS)
-	$(FLOW_ORFS) floorplan
+	$(FLOW_ORFS) do-floorplan
 	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_BUILD)/floorplan.odb
+	touch $@
 
-place: floorplan
-	$(FLOW_ORFS) place
+# Placement
+$(STAMPS)/place.done: $(STAMPS)/place.inputs $(STAMPS)/floorplan.done
+	$(FLOW_ORFS) do-place
 	cp $(FLOW_RESULTS)/3_place.odb $(PLACED_ODB)
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_placed.tcl RUN_LOG_NAME_STEM=placed_timing_func SIGNOFF_MODE=func
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_placed.tcl RUN_LOG_NAME_STEM=placed_timing_shift SIGNOFF_MODE=shift
 	cp $(FLOW_LOGS)/placed_timing_func.log $(FLOW_LOGS)/placed_timing_shift.log $(FLOW_BUILD)/
-	cd $(FLOW_BUILD) && QT_QPA_PLATFORM=offscreen openroad -gui -no_splash $(FLOW_ROOT)/flow/save_images.tcl
+	cd $(FLOW_BUILD) && $(FLOW_GUI) $(FLOW_ROOT)/flow/save_images.tcl
+	touch $@
 
-cts: place
-	$(FLOW_ORFS) cts
+# Clock tree, with the macro clock taps and repair in flow/cts.tcl
+$(STAMPS)/cts.done: $(STAMPS)/cts.inputs $(STAMPS)/place.done
+	$(FLOW_ORFS) do-cts
 	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/cts.odb
+	touch $@
+
+# Global route, with repair and antenna diodes
+$(STAMPS)/grt.done: $(STAMPS)/grt.inputs $(STAMPS)/cts.done
+	$(FLOW_ORFS) do-grt
+	touch $@
+
+# Detailed route
+$(STAMPS)/route.done: $(STAMPS)/route.inputs $(STAMPS)/grt.done
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Final database, reports, GDS and pictures
+$(STAMPS)/finish.done: $(STAMPS)/finish.inputs $(STAMPS)/route.done
+	$(FLOW_ORFS) do-finish
+	$(FLOW_ORFS) do-gds
+	for picture in congestion layout; do \
+	  cd $(FLOW_BUILD) && PICTURE=$$picture RESULTS_DIR=$(FLOW_RESULTS) \
+	    $(FLOW_GUI) $(FLOW_ROOT)/flow/save_route_images.tcl || exit 1; \
+	done
+	touch $@
+
+# Pictures for a run record in runs/, at a size fit to commit: make pictures RUN=r4
+pictures: finish
+	test -n "$(RUN)"
+	for picture in global_route_congestion routed_layout; do \
+	  convert $(FLOW_BUILD)/$$picture.png -colors 64 $(FLOW_ROOT)/runs/$(RUN)_$$picture.png || exit 1; \
+	done
+
+# Hand-off views: GDS, LEF, netlist, SPEF and Liberty by corner, SDC by mode
+# The timing views read the constraints without their driving cells.
+$(STAMPS)/handoff.done: $(STAMPS)/handoff.inputs $(STAMPS)/finish.done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	sed '/set_driving_cell/d' $(FLOW_ROOT)/constraints/sk_flagger.sdc > $(FLOW_BUILD)/views.sdc
+	for corner in slow typ fast; do \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_SDC=$(FLOW_BUILD)/views.sdc HANDOFF_DIR=$(HANDOFF) || exit 1; \
+	done
+	for mode in func shift; do \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_abstract.tcl RUN_LOG_NAME_STEM=views_$$mode \
+	    SIGNOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF) || exit 1; \
+	done
+	cp $(FINAL_GDS) $(HANDOFF)/sk_flagger.gds
+	touch $@
 
 check-floorplan:
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --database $(PLACED_ODB) --config $(FLOW_ROOT)/flow/config.mk

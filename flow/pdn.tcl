@@ -18,9 +18,12 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Metal5 straps over the core
 # They run parallel to the rails, so they take a grid of their own: in the rails' grid pdngen
-# would look for them above each rail and stop with PDN-0179.
+# would look for them above each rail and stop with PDN-0179. Each strap lies over a rail of its
+# own net, the VSS strap on a VSS rail and the VDD strap nine rows above it, because pdngen does
+# not see this grid when it stacks vias from the rails to TopMetal1: with the VSS strap on a VDD
+# rail one stack shorted VDD to VSS on Metal5.
 define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -pitch 75.6 -spacing 35.8 -offset 18.9
+add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -pitch 75.6 -spacing 32.02 -offset 22.68
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 # SRAM grid

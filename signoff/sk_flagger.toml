@@ -1,6 +1,7 @@
 include = "signoff/sk_flagger.limits.toml"
 design = "design.json"
-patience = 4
+# Equivalence and the decks run long on a block of ten macros and about 30,000 cells
+patience = 6
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/sk_flagger/base/1_2_yosys.v"
@@ -23,3 +24,23 @@ sdc = ["constraints/sk_flagger.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/sk_flagger.sdc"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after floorplanning and stitches the eight chains after placement; functional mode holds shift and the reset bypass off"
+
+# Reset
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+reason = "asynchronous assertion, release through the two-flop synchronizer in sk_reset_sync"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n"]
+reason = "with test_mode high the reset bypass passes rst_n straight to the registers, and the tester holds it steady while the chains shift"
