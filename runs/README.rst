@@ -15,7 +15,11 @@ r1    3, 4, 5     synthesis          -           -        -           -         
                                                                                        21,511      378,976
 r2    4           detailed place     +1.065      0        -0.675      -         -      24,070      -
 r3    5           detailed place     +1.155      0        -0.704      -         -      25,460      475,342
+r4    5           sign-off           +1.176      0        -0.045      0         414    27,772      547,343
+r5    5           sign-off           -           0        -0.158      0         -      28,174      555,440
 ====  ==========  =================  ==========  =======  ==========  ========  =====  ==========  ===========
 
-``runs/signoff.csv`` holds the figures of the last whole sign-off run once one
+Rows r4 and r5 give sign-off's extracted figures (WNS and hold are the worst
+over the corners; DRC counts markers of the KLayout deck). Their stage-by-stage
+figures are in their records. ``runs/signoff.csv`` holds the figures of the last whole sign-off run once one
 has been recorded.

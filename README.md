@@ -4,26 +4,33 @@
 
 ![Placed layout, run r3](doc/images/placed_small.png)
 
-The design is **not signed off**. The RTL, testbench and flow through placement are in place; the clock tree, routing, GDS and the whole sign-off run are the current work, and every open item is listed in `signoff/pending`.
+The design is **not signed off**. The whole flow runs from RTL to GDS and the hand-off views, and the whole sign-off has run twice on the routed database (runs r4 and r5). What still fails is listed with its figure and cause in `signoff/pending`: hold at the fast and typical corners (-0.158 ns, 33 endpoints in r5), one VDD-VSS short on Metal5 (also seen by LVS), two DRC rules around the macro rows and the power grid, the run record, and four of the project's own checks (final utilization, the slow macro clock offset, RC correlation of path delay, and the global-route stage margin). The RTL is frozen (see below).
 
 ## Targets and results
 
-| Target (specification) | Measured | Run, commit |
+| Target (specification) | Measured | Run |
 | --- | --- | --- |
-| Core clock 8.658 ns, slow corner with 5% OCV and 0.26 ns uncertainty | placed WNS +1.155 ns, TNS 0 (func); shift +20.12 ns | r3, placement only, estimated parasitics |
-| Hold, 0.05 ns uncertainty | -0.704 ns before the clock tree, all on macro inputs with ideal clocks | r3; cleared by the early macro clock of the tree stage, not yet measured at size |
+| Core clock 8.658 ns at slow with 5% OCV and 0.26 ns setup uncertainty, both modes | setup slack +1.176 ns (func, slow, extracted); +20.58 ns in shift | sign-off, r4 |
+| Hold at slow, typical and fast, 0.05 ns uncertainty | -0.158 ns at fast, 33 of 10,260 endpoints; -0.084 ns at typical; met at slow | sign-off, r5 (open) |
 | One input slot per cycle | `bench_samples_per_cycle` 1.0 | bench `workload` run |
-| Latency 33,792 to 33,804 cycles | `bench_latency_cycles` 33,800, the same for every integral | bench `workload` run |
-| About 31,000 instances (ceiling 62,000) | 21,511 at synthesis, 25,460 placed, NUM_SCALES 5 | r1, r3 |
-| Outline 1.6:1, 53% utilization | die 2394.72 x 1496.88 um (1.600:1), 54.18% placed | r3 |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | as configured; routed layout not yet checked | - |
-| Static IR drop 3% per rail | not measured yet | - |
-| RC correlation (8% per layer, 5% on 200 paths) | not measured yet (needs the routed database) | - |
-| Stage margins | not measured yet | - |
-| Coverage 90% of lines and branches | passes | CI |
-| Mutants 85% of 30, 70% of 20 in control | 83% (25 of 30), 85% (17 of 20); the five survivors are equivalent at the ports | CI, `signoff/pending` |
+| Latency 33,792 to 33,804 cycles | 33,800 for every integral, in every run and on both netlists | bench, gate simulation r4 |
+| About 31,000 instances (ceiling 62,000) | 21,511 at synthesis, 27,772 placed cells after the tree and repair, NUM_SCALES 5 | r1, r4 |
+| Outline 1.6:1, 53% utilization | die 2394.72 x 1496.88 um (1.600:1); 54.20% placed, 56.51% final | r5 (final figure open) |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | routing check passes the layer limits; no TopMetal2 shape in the GDS | r4, r5 |
+| Static IR drop 3% per rail | 0.14% (1.7 mV) at 57.3 mW, fed over the TopMetal1 pins | sign-off, r4 |
+| Per-layer wire capacitance within 8% of OpenRCX | Metal2 +2.2%, Metal3 +0.3%, Metal4 -1.6%, Metal5 +0.6% | r5 |
+| Estimated delay of 200 worst paths within 5% of extracted | +7.46% on average, worst +14.08% | r5 (open) |
+| Stage margins (0 to 5% of the period pessimistic) | global route 0.759 ns pessimistic | r4 (open) |
+| Macro clock about 0.8 ns ahead at slow, 0.35 ns at fast (R8) | 1.221 ns and 0.517 ns | r5 (slow figure over the check's bound) |
+| Coverage 90% of lines and branches | 99.9% of lines, 99.3% of branches | sign-off, r4 |
+| Mutants 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20) | sign-off, r4 and r5 |
+| Equivalence, RTL against netlist, structure, crossings, gate simulation | pass | sign-off, r5 |
 
 Figures name their run; the records are in `runs/`.
+
+## RTL freeze
+
+The RTL is frozen at NUM_SCALES 5, with the cell area of run r4: 547,343 um2 of standard cells after the tree and repair (378,976 um2 at synthesis) and 1,389,371 um2 of macros. At 53% and 1.6:1 these give the core of 2346.72 x 1466.64 um in a die of 2394.72 x 1496.88 um (runs r3 to r5). Later changes that the sign-off misses call for are to be made in the flow or as ECOs on the routed database.
 
 ## Layout of the repository
 
@@ -51,7 +58,9 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make test` | the test command of CI: model self-checks, bench cases, `signoff run --only lock,design,bench,coverage,mutants`, the bench at NUM_SCALES 3 and 4, the flow through detailed placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make cases` | bench vectors from the model |
 | `make scales` | the bench at three and four scales |
-| `make synth`, `make floorplan`, `make place`, `make cts` | flow stages, each saving its database in `build/flow/` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | flow stages, each saving its database in `build/flow/` and rerun only when its inputs' content changes |
+| `make flow` | every stage and the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode) in `build/handoff/` |
+| `make signoff` | the flow, `signoff run` on the routed database, and every own check (`check-*` in `scripts/checks.mk`) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 
 `build/` may be a link to a folder elsewhere; nothing in it is committed.
