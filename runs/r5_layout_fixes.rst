@@ -53,3 +53,20 @@ VSS rails (37.8 um and every 75.6 um above) and the VDD straps on VDD rails
 (71.82 um). On the grid step alone, no rail stack of one net then crosses a
 Metal5 strap of the other, where the r5 grid had 1,356 such crossings that pdngen
 had kept apart all but one. The flow has not run with it yet.
+
+The sign-off run on r5 ended before its DRC check finished: the process stopped
+while the deck was running, and no verdict or ``report.json`` was written. Every
+other check had printed its line by then:
+
+.. code-block:: text
+
+   PASS  design bench coverage gatesim size equiv rtl structure crossings placement
+         parasitics corners grid macros antenna power ir sdc constrained exceptions
+   FAIL  slack        hold/func/fast_1p32V_m40C: -0.15821 ns, 33 of 10260 endpoints miss
+   OPEN  routing      1 short, VDD to VSS on Metal5 at 75.400 34.020 um
+   OPEN  lvs          VDD shorted to VSS
+   FAIL  mutants      nothing fails under the pending row sk_flagger:mutants:all (26 of 30 caught)
+
+The clocks and electrical checks failed only on their stale pending rows, which
+are removed, and so is the mutants row. DRC of the r5 GDS was run again on its
+own (``signoff run --only drc``); its result is in the run table.

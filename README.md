@@ -2,16 +2,16 @@
 
 `sk_flagger` is the RFI flagger of the pulsar and transient search back-end, between the channelizer (west) and the dedispersion engine (east). It takes one complex 8+8-bit sample per cycle in 528-slot frames, integrates the power of each of 512 channels over four frames, and tests spectral kurtosis over 16-frame blocks at five scales (1x1, 1x4, 2x2, 4x4 and 4x16 blocks by channels). Integrals covered by a flagged group are replaced by the channel's last clean mean, and every integral leaves exactly 64 frames plus 8 cycles after its last sample. The block is built flat on IHP SG13G2 at 115.5 MHz with ten SRAM macros.
 
-![Placed layout, run r3](doc/images/placed_small.png)
+![Routed layout, run r6](doc/images/routed_small.png)
 
-The design is **not signed off**. The whole flow runs from RTL to GDS and the hand-off views, and the whole sign-off has run twice on the routed database (runs r4 and r5). What still fails is listed with its figure and cause in `signoff/pending`: hold at the fast and typical corners (-0.158 ns, 33 endpoints in r5), one VDD-VSS short on Metal5 (also seen by LVS), two DRC rules around the macro rows and the power grid, the run record, and four of the project's own checks (final utilization, the slow macro clock offset, RC correlation of path delay, and the global-route stage margin). The RTL is frozen (see below).
+The design is **not signed off**. The whole flow runs from RTL to GDS and the hand-off views, and the whole sign-off has run twice on the routed database (runs r4 and r5); run r6, with the power-grid fix that removed the one VDD-VSS short of r4 and r5, went through the routing, grid, timing and LVS checks only. What still fails is listed with its figure and cause in `signoff/pending`: hold at every corner (-0.274 ns at fast, 53 endpoints in r6), two capacitance limits, two DRC rules around the macro rows and the power grid, the run record, and four of the project's own checks (final utilization, the slow macro clock offset, RC correlation of path delay, and the global-route stage margin). The RTL is frozen (see below).
 
 ## Targets and results
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
 | Core clock 8.658 ns at slow with 5% OCV and 0.26 ns setup uncertainty, both modes | setup slack +1.176 ns (func, slow, extracted); +20.58 ns in shift | sign-off, r4 |
-| Hold at slow, typical and fast, 0.05 ns uncertainty | -0.158 ns at fast, 33 of 10,260 endpoints; -0.084 ns at typical; met at slow | sign-off, r5 (open) |
+| Hold at slow, typical and fast, 0.05 ns uncertainty | -0.274 ns at fast (53 of 10,260 endpoints), -0.239 ns at typical, -0.079 ns at slow; r5 had -0.158 ns at fast and met slow | r6 (open) |
 | One input slot per cycle | `bench_samples_per_cycle` 1.0 | bench `workload` run |
 | Latency 33,792 to 33,804 cycles | 33,800 for every integral, in every run and on both netlists | bench, gate simulation r4 |
 | About 31,000 instances (ceiling 62,000) | 21,511 at synthesis, 27,772 placed cells after the tree and repair, NUM_SCALES 5 | r1, r4 |
