@@ -14,12 +14,15 @@ sign-off configuration that points at that folder.
    PASS  routing      6 of 6 items passed
    PASS  grid         7 of 7 items passed
    PASS  clocks       10 of 10 items passed
+   PASS  lvs          12 of 12 items passed
+   figures: period_ns=8.658 setup_slack_ns=0.69163 hold_slack_ns=-0.2745
    FAIL  electrical   capacitance/func/slow_1p08V_125C: 2 pins over; worst output2544/X 310.9 fF (at most 300)
    FAIL  slack        hold/func/fast_1p32V_m40C: -0.27447 ns, u_accumulate.finished_channel[5]$_DFF_PN0_/Q
                       to u_delay.write_channel[5]$_DFF_PN0_/D; 53 of 10260 endpoints miss
                       hold/func/slow_1p08V_125C: -0.078936 ns; 3 of 10260 endpoints miss
 
-The VDD to VSS short of r4 and r5 is gone, so the strap offset was its cause.
+The VDD to VSS short of r4 and r5 is gone from both the routing check and LVS,
+so the strap offset was its cause. Setup slack at slow is +0.692 ns.
 After the tree no macro input sits behind a delay cell (review finding R8), and
 the macro clocks arrive 1.06 to 1.27 ns ahead of the registers at slow and 0.39
 to 0.50 ns at fast.
