@@ -16,7 +16,7 @@ r1    3, 4, 5     synthesis          -           -        -           -         
 r2    4           detailed place     +1.065      0        -0.675      -         -      24,070      -
 r3    5           detailed place     +1.155      0        -0.704      -         -      25,460      475,342
 r4    5           sign-off           +1.176      0        -0.045      0         414    27,772      547,343
-r5    5           sign-off           -           0        -0.158      0         -      28,174      555,440
+r5    5           sign-off           -           0        -0.158      0         0      28,174      555,440
 r6    5           route, checks      +0.692      0        -0.274      0         -      27,832      -
 ====  ==========  =================  ==========  =======  ==========  ========  =====  ==========  ===========
 

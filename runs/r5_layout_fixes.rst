@@ -70,3 +70,16 @@ other check had printed its line by then:
 The clocks and electrical checks failed only on their stale pending rows, which
 are removed, and so is the mutants row. DRC of the r5 GDS was run again on its
 own (``signoff run --only drc``); its result is in the run table.
+
+The DRC run on the r5 GDS alone took 24 minutes and found nothing: NW.b1 is
+cleared by the 1.8 um gap between the back-to-back macros, and the TV1.a
+markers of r4 are gone with the changed strap spacing.
+
+.. code-block:: text
+
+   FAIL  drc  3 of 5 items passed, 1442 s
+         fail pending/rule/NW.b1: nothing fails under the pending row sk_flagger:drc:rule/NW.b1: remove the row
+         fail pending/rule/TV1.a: nothing fails under the pending row sk_flagger:drc:rule/TV1.a: remove the row
+
+Both rows are removed. The r6 GDS, with the later strap offset, has not been
+through DRC.

@@ -4,7 +4,7 @@
 
 ![Routed layout, run r6](doc/images/routed_small.png)
 
-The design is **not signed off**. The whole flow runs from RTL to GDS and the hand-off views, and the whole sign-off has run twice on the routed database (runs r4 and r5); run r6, with the power-grid fix that removed the one VDD-VSS short of r4 and r5, went through the routing, grid, timing and LVS checks only, and passes routing, grid, clocks and LVS. What still fails is listed with its figure and cause in `signoff/pending`: hold at every corner (-0.274 ns at fast, 53 endpoints in r6), two capacitance limits, two DRC rules around the macro rows and the power grid, the run record, and four of the project's own checks (final utilization, the slow macro clock offset, RC correlation of path delay, and the global-route stage margin). The RTL is frozen (see below).
+The design is **not signed off**. The whole flow runs from RTL to GDS and the hand-off views, and the whole sign-off has run twice on the routed database (runs r4 and r5); run r6, with the power-grid fix that removed the one VDD-VSS short of r4 and r5, went through the routing, grid, timing and LVS checks only, and passes routing, grid, clocks and LVS. The r5 GDS is clean in DRC; the r6 GDS has not been through DRC. What still fails is listed with its figure and cause in `signoff/pending`: hold at every corner (-0.274 ns at fast, 53 endpoints in r6), two capacitance limits, the run record, and four of the project's own checks (final utilization, the slow macro clock offset, RC correlation of path delay, and the global-route stage margin). The RTL is frozen (see below).
 
 ## Targets and results
 
