@@ -2,8 +2,10 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 31,000 instances; the ceiling is twice that.
-cells = 62000
+# The specification's estimate was about 31,000 instances. Synthesis gives 21,511 at five
+# scales, the top of the sizing range, so the planned size is corrected to that; the ceiling
+# is about twice it.
+cells = 43000
 
 [limits]
 ir_drop_pct = 3
@@ -65,3 +67,10 @@ min = 1.0
 figure = "bench_latency_cycles"
 min = 33792
 max = 33804
+
+# Outline, frozen with the RTL: 1.6:1 at 53% utilization of the placed cells and the macros,
+# a die of 2394.72 x 1496.88 um
+[[goal]]
+figure = "die_area_um2"
+min = 3566000
+max = 3603000
