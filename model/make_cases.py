@@ -509,12 +509,16 @@ def config(scales):
         Tone(range(448, 464), 20, first=SPAN),
     )
     channelizer = Channelizer(sky, seed=7002)
+
+    # The write of frame 2 is its header's last packet (slots 526 and 527), the last one
+    # that still counts for span 0.
+    empty = (0x0000, 0x0000)
     packets = {
         0: threshold_writes({0: WORKLOAD_THRESHOLDS[0], 1: WORKLOAD_THRESHOLDS[1],
                              2: WORKLOAD_THRESHOLDS[2]}),
         1: threshold_writes({3: WORKLOAD_THRESHOLDS[3], 4: WORKLOAD_THRESHOLDS[4]})
         + [write(CONTROL, control(0x1E, 1))],
-        2: [write(t_hi(1), 0x200)],
+        2: [empty] * 5 + [write(t_hi(1), 0x200)],
         3: [write(t_hi(1), 0x2C0), write(CONTROL, control(0x1F, 0)), write(t_lo(3), 0x200)],
         30: [write(t_lo(0), 0x180)],
         SPAN - 1: [write(CONTROL, control(0x1B, 0))],
