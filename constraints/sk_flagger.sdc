@@ -15,6 +15,19 @@ set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
+} else {
+  # Ideal clocks before the tree: the macros' early clock as flow/cts.tcl builds it at slow,
+  # so that placement sees the paths into the macros short of their 1.16 ns.
+  set macro_clock_pins {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]] {
+    if {[string match {*/[AB]_CLK} [get_full_name $pin]]} {
+      lappend macro_clock_pins $pin
+    }
+  }
+  set_clock_latency -1.16 $macro_clock_pins
+  # The built tree costs the worst register paths about 0.3 ns of skew and clock derate
+  # (r7: +1.41 ns before the tree, +1.12 ns after it, on the same placement).
+  set_clock_uncertainty -setup 0.56 [get_clocks clk]
 }
 
 set_timing_derate -early -cell_delay 0.95

@@ -17,9 +17,10 @@ export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM)/lib/$(m
 export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
 
 # Corners
-# The stock flow repairs one corner; hold is repaired at fast and setup at slow.
-export CORNERS = slow fast
+# Repair works over every corner that sign-off times, so hold is met at typical as well as fast.
+export CORNERS = slow typ fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/layer_rc.tcl
 
@@ -46,6 +47,7 @@ export MAKE_TRACKS = $(PROJECT_ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_replace.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/pdn_vias.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export IO_PLACER_H = Metal3
@@ -55,6 +57,7 @@ export IO_PLACER_V = Metal2
 # Cells fill about a quarter of the free core, so the target density sets how far logic spreads from the macro pins.
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/pre_resize.tcl
 # Extraction at the slow corner sees about 12% more capacitance than the placement and global-route
 # estimates, so slew and capacitance are repaired to 20% under Liberty's limits.
 export CAP_MARGIN = 20
@@ -64,11 +67,19 @@ export SLEW_MARGIN = 20
 # The macros sample DIN and BM late (up to 1.2 ns of hold at slow), so their clock pins run at
 # least 0.8 ns ahead of the registers at the slow corner (0.35 ns at fast). The stock tree balances
 # them with the registers; flow/cts.tcl moves each to an earlier tap.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Clusters of eight meet Liberty's fanout limit, which binds clock nets too. A buf_8 drives
+# a cluster or a tree branch with the clock-pin slew to spare; the stock choice of buf_16
+# everywhere took 54,000 um2. The tree is grown per band by flow/clock_bands.tcl.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+  -sink_clustering_size 8 -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_8
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_bands.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# Repair leaves 0.2 ns of setup margin: in r7 the path from u_accumulate.restart_integral_4
+# crossed from the north band to the south one, met timing at global route and missed by
+# 0.27 ns after extraction.
+export SETUP_SLACK_MARGIN = 0.2
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl

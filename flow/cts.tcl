@@ -2,6 +2,13 @@
 # The flow's SDC_FILE is gone by this stage, so the constraints are found from the project root.
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/sk_flagger.sdc
+# The placement's constraints, which the flow carries from stage to stage, still hold the
+# ideal macro clock latency of the constraints' tree-less branch.
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]] {
+  if {[string match {*/[AB]_CLK} [get_full_name $pin]]} {
+    unset_clock_latency $pin
+  }
+}
 estimate_parasitics -placement
 
 # Macro clock taps
@@ -11,19 +18,25 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set clock_port_net [[$block findBTerm clk] getNet]
-# The plan's 0.8 ns (0.35 ns at fast) is a minimum. The 5% derates on the unshared clock branches
-# take about 0.06 ns of it at fast, too much of the DIN hold margin, so we aim higher.
-set macro_offset 1.05
-# A buf_8 and its short wire add about this much at slow
-set tap_buffer_delay 0.3
+# The plan asks for at least 0.8 ns at slow and 0.35 ns at fast, and the paths into the macros
+# keep their setup margin up to 1.2 ns at slow. The fast lead comes out at about 0.37 of the
+# slow one, and its DIN hold needs about 0.42 ns there, so we aim near the top of the window.
+set macro_offset 1.16
+# The fast lead must also clear the macros' DIN hold of about 0.42 ns there.
+set fast_offset 0.40
+# First guesses for a buf_8 and its short wire at slow and fast; later passes use measured delays
+set guess_delay {0.15 0.06}
 
-set register_arrivals {}
+set slow_arrivals {}
+set fast_arrivals {}
 foreach pin [all_registers -clock_pins] {
   if {[string match "*u_macro/*" [get_full_name $pin]]} continue
-  lappend register_arrivals [get_property $pin arrival_max_rise]
+  lappend slow_arrivals [get_property $pin arrival_max_rise]
+  lappend fast_arrivals [get_property $pin arrival_min_rise]
 }
-set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-set target [expr {$register_mean - $macro_offset}]
+set slow_mean [expr {[tcl::mathop::+ {*}$slow_arrivals] / [llength $slow_arrivals]}]
+set fast_mean [expr {[tcl::mathop::+ {*}$fast_arrivals] / [llength $fast_arrivals]}]
+set targets [list [expr {$slow_mean - $macro_offset}] [expr {$fast_mean - $fast_offset}]]
 
 proc tree_buffer {inst} {
   if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return 0 }
@@ -45,11 +58,43 @@ foreach inst [$block getInsts] {
   }
   if {!$ungated} continue
   lassign [[$inst findITerm X] getAvgXY] found x y
-  lappend taps [list $inst [get_property [get_pins [$inst getName]/X] arrival_max_rise] $x $y]
+  set output [get_pins [$inst getName]/X]
+  lappend taps [list $inst [get_property $output arrival_max_rise] [get_property $output arrival_min_rise] $x $y]
 }
-utl::info FLW 910 "macro clock: registers' mean arrival [format %.3f $register_mean] ns, target [format %.3f $target] ns, [llength $taps] taps"
+utl::info FLW 910 "macro clock: registers' mean arrival [format %.3f $slow_mean] ns at slow and\
+  [format %.3f $fast_mean] ns at fast, [llength $taps] taps"
+
+# Cost of a tap: the slow offset's error, a fast offset short of its minimum at three times
+# that, and the wire, a millimetre of which weighs as 0.2 ns. The delay from a tap to the macro
+# pin is the one measured through the present tap, with 0.1 ns a millimetre of tap distance
+# more or less (0.04 ns at fast).
+proc tap_distance {tap_inst pin_x pin_y} {
+  lassign [[$tap_inst findITerm X] getAvgXY] found x y
+  return [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc best_tap {taps pin_x pin_y delays distance targets} {
+  lassign $delays slow_delay fast_delay
+  lassign $targets slow_target fast_target
+  set best {}
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap tap_inst slow_arrival fast_arrival
+    set tap_distance [tap_distance $tap_inst $pin_x $pin_y]
+    set extra [expr {($tap_distance - $distance) / 1000.0}]
+    set slow_error [expr {$slow_arrival + $slow_delay + 0.1 * $extra - $slow_target}]
+    set fast_short [expr {max(0.0, $fast_arrival + $fast_delay + 0.04 * $extra - $fast_target)}]
+    set cost [expr {abs($slow_error) + 3.0 * $fast_short + $tap_distance / 5000.0}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $tap_inst
+    }
+  }
+  return $best
+}
 
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set macro_buffers {}
 set index 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -62,22 +107,7 @@ foreach inst [$block getInsts] {
   }
   if {![llength $clock_pins]} continue
   lassign [[lindex $clock_pins 0] getAvgXY] found pin_x pin_y
-
-  set best {}
-  set best_cost 1e9
-  foreach tap $taps {
-    lassign $tap tap_inst arrival x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}]
-    # A millimetre of clock wire weighs as half a nanosecond of offset error. Falling short of the
-    # offset costs hold cells, overshooting only a little setup, so a late tap weighs three times.
-    set error [expr {$arrival + $tap_buffer_delay - $target}]
-    set cost [expr {($error > 0 ? 3.0 * $error : -$error) + $distance / 2000.0}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $tap
-    }
-  }
-  lassign $best tap_inst arrival
+  set tap_inst [best_tap $taps $pin_x $pin_y $guess_delay 0.0 $targets]
 
   set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
   set net [odb::dbNet_create $block macro_clock_$index]
@@ -90,43 +120,58 @@ foreach inst [$block getInsts] {
   }
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
+  lappend macro_buffers [list $buffer [lindex $clock_pins 0] $pin_x $pin_y $tap_inst]
   incr index
 }
 
-# Clock gates far from their subtree
-# The placer can leave a gate beside its enable logic in the other band from its registers. The
-# weak gate cell then drives a route around the middle macro row, which the placement estimate
-# takes for a straight line and global routing showed to be four times as long. A strong buffer
-# at the gate drives that route instead.
-set gate_buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
-set gate_index 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-  set output [[$inst findITerm GCLK] getNet]
-  lassign [$inst getLocation] gate_x gate_y
-  set loads {}
-  set farthest 0
-  foreach iterm [$output getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lappend loads $iterm
-    lassign [$iterm getAvgXY] found x y
-    set farthest [expr {max($farthest, abs($x - $gate_x) + abs($y - $gate_y))}]
-  }
-  if {$farthest < 200 * $units} continue
+# Passes with measured delays
+# Each macro is timed through its present tap and takes a tap again, four times, and keeps
+# the tap whose measured offsets came closest.
+proc macro_pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
 
-  set buffer [odb::dbInst_create $block $gate_buffer_master clock_gate_buffer_$gate_index]
-  set net [odb::dbNet_create $block clock_gate_$gate_index]
-  $net setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
+proc measured_cost {leads} {
+  lassign $leads slow_lead fast_lead
+  return [expr {abs($slow_lead - $::macro_slow_offset) + 3.0 * max(0.0, $::macro_fast_offset - $fast_lead)}]
+}
+
+set ::macro_slow_offset $macro_offset
+set ::macro_fast_offset $fast_offset
+set kept [dict create]
+for {set pass 0} {$pass <= 4} {incr pass} {
+  estimate_parasitics -placement
+  set updated {}
+  foreach item $macro_buffers {
+    lassign $item buffer clock_pin pin_x pin_y tap_inst
+    set pin [get_pins [macro_pin_name $clock_pin]]
+    set tap_output [get_pins [$tap_inst getName]/X]
+    set leads [list [expr {$slow_mean - [get_property $pin arrival_max_rise]}] \
+      [expr {$fast_mean - [get_property $pin arrival_min_rise]}]]
+    if {![dict exists $kept $buffer] || [measured_cost $leads] < [measured_cost [lindex [dict get $kept $buffer] 1]]} {
+      dict set kept $buffer [list $tap_inst $leads]
+    }
+    if {$pass < 4} {
+      set delays [list [expr {[get_property $pin arrival_max_rise] - [get_property $tap_output arrival_max_rise]}] \
+        [expr {[get_property $pin arrival_min_rise] - [get_property $tap_output arrival_min_rise]}]]
+      set tap_inst [best_tap $taps $pin_x $pin_y $delays [tap_distance $tap_inst $pin_x $pin_y] $targets]
+    } else {
+      set tap_inst [lindex [dict get $kept $buffer] 0]
+    }
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [[$tap_inst findITerm X] getNet]
+    lappend updated [list $buffer $clock_pin $pin_x $pin_y $tap_inst]
   }
-  [$buffer findITerm A] connect $output
-  [$buffer findITerm X] connect $net
-  $buffer setLocation $gate_x $gate_y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 911 "clock gate [$inst getName]: buffered, subtree root [expr {$farthest / $units}] um away"
-  incr gate_index
+  set macro_buffers $updated
+}
+estimate_parasitics -placement
+foreach item $macro_buffers {
+  lassign $item buffer clock_pin
+  set pin [get_pins [macro_pin_name $clock_pin]]
+  utl::info FLW 913 "macro clock [macro_pin_name $clock_pin]:\
+    [format %.3f [expr {$slow_mean - [get_property $pin arrival_max_rise]}]] ns ahead of the registers at slow,\
+    [format %.3f [expr {$fast_mean - [get_property $pin arrival_min_rise]}]] ns at fast"
 }
 
 # Tree branches left without sinks

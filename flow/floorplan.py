@@ -133,6 +133,12 @@ def inset(span):
     return [span[0] + CHANNEL / 4, span[1] - CHANNEL / 4]
 
 
+def bit_order(port):
+    """Ports by bus name, then by bit, so that a bus keeps its bits in order on the edge."""
+    match = re.match(r"(.*)\[(\d+)\]$", port)
+    return (match.group(1), int(match.group(2))) if match else (port, -1)
+
+
 def snap(value, grid):
     return round(value / grid) * grid
 
@@ -320,9 +326,10 @@ def main():
 
     # Pins: west on the statistics band, east on the data band, the rest south
     ports = [b.getName() for b in block.getBTerms()]
-    west = sorted(p for p in ports if p.startswith("west_"))
-    east = sorted(p for p in ports if p.startswith("east_"))
-    south = sorted(p for p in ports if p == "rst_n" or p.startswith("scan_") or p.startswith("test_"))
+    west = sorted((p for p in ports if p.startswith("west_")), key=bit_order)
+    east = sorted((p for p in ports if p.startswith("east_")), key=bit_order)
+    south = sorted((p for p in ports if p == "rst_n" or p.startswith("scan_") or p.startswith("test_")),
+                   key=bit_order)
     other = set(ports) - set(west) - set(east) - set(south) - {"clk"}
     if other or "clk" not in ports:
         fail("ports without a side: %s" % sorted(other | ({"clk"} - set(ports))))
@@ -334,11 +341,14 @@ def main():
             openings.append((edge, left))
         edge = max(edge, right)
     south_opening = max(openings, key=lambda o: o[1] - o[0])
-    clock_x = snap((die[0] + die[2]) / 2, site_width)
+    # The clock enters at the east end of the free south slot, beside the channel that takes
+    # its trunk north, and clear of the other south pins' range.
+    south_range = inset(south_opening)
+    clock_x = snap(south_opening[1] - (south_opening[1] - south_range[1]) / 2, site_width)
     pin_regions = {
         "west": {"edge": "left", "range": inset(bands["statistics"]), "pins": west},
         "east": {"edge": "right", "range": inset(bands["data"]), "pins": east},
-        "south": {"edge": "bottom", "range": inset(south_opening), "pins": south},
+        "south": {"edge": "bottom", "range": south_range, "pins": south},
         "clock": {"edge": "bottom", "range": [clock_x, clock_x], "pins": ["clk"]},
     }
 
@@ -395,11 +405,13 @@ def write_outputs(directory, record):
     for side in ("west", "east", "south"):
         region = record["pins"][side]
         low, high = region["range"]
-        lines.append("set_io_pin_constraint -region %s:%.3f-%.3f -pin_names {%s}\n"
+        # In bit order, so that the chip can route each bus straight across
+        lines.append("set_io_pin_constraint -region %s:%.3f-%.3f -group -order -pin_names {%s}\n"
                      % (region["edge"], low, high, " ".join(region["pins"])))
     clock = record["pins"]["clock"]
+    # place_pin centres the shape on its location, so the 0.8 um pin is set 0.4 um inside the edge
     lines.append("place_pin -pin_name clk -layer Metal2 -location {%.3f %.3f} -pin_size {0.2 0.8}\n"
-                 % (clock["range"][0], record["die"][1]))
+                 % (clock["range"][0], record["die"][1] + 0.4))
     write_if_changed(os.path.join(directory, "io_constraints.tcl"), "".join(lines))
 
     write_if_changed(os.path.join(directory, "floorplan.json"), json.dumps(record, indent=1) + "\n")

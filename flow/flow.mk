@@ -46,11 +46,11 @@ STAGE_FILES_synth = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)) $(FLOW_ROOT)/const
   $(FLOW_BUILD)/cells.mk
 STAGE_TEXT_synth = NUM_SCALES=$(NUM_SCALES) NUM_CORES=$(NUM_CORES)
 STAGE_FILES_floorplan = $(addprefix $(FLOW_ROOT)/flow/,floorplan.py tracks.tcl fastroute.tcl scan_replace.tcl \
-  pdn.tcl layer_rc.tcl)
+  pdn.tcl pdn_vias.tcl layer_rc.tcl)
 STAGE_TEXT_floorplan = $(FLOORPLAN_ARGS)
-STAGE_FILES_place = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl report_placed.tcl save_images.tcl)
-STAGE_FILES_cts = $(addprefix $(FLOW_ROOT)/flow/,cts.tcl report_stage.tcl)
-STAGE_FILES_grt = $(addprefix $(FLOW_ROOT)/flow/,global_route.tcl clock_leaves.tcl report_stage.tcl)
+STAGE_FILES_place = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl pre_resize.tcl report_placed.tcl save_images.tcl)
+STAGE_FILES_cts = $(addprefix $(FLOW_ROOT)/flow/,clock_bands.tcl cts.tcl report_stage.tcl)
+STAGE_FILES_grt = $(addprefix $(FLOW_ROOT)/flow/,global_route.tcl report_stage.tcl)
 STAGE_FILES_route =
 STAGE_FILES_finish = $(addprefix $(FLOW_ROOT)/flow/,report_stage.tcl save_route_images.tcl)
 STAGE_FILES_handoff = $(addprefix $(FLOW_ROOT)/flow/,write_views.tcl write_abstract.tcl)
@@ -122,7 +122,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs $(STAMPS)/grt.done
 $(STAMPS)/finish.done: $(STAMPS)/finish.inputs $(STAMPS)/route.done
 	$(FLOW_ORFS) do-finish
 	$(FLOW_ORFS) do-gds
-	for picture in congestion layout; do \
+	for picture in congestion layout clock; do \
 	  cd $(FLOW_BUILD) && PICTURE=$$picture RESULTS_DIR=$(FLOW_RESULTS) \
 	    $(FLOW_GUI) $(FLOW_ROOT)/flow/save_route_images.tcl || exit 1; \
 	done
@@ -131,22 +131,24 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.inputs $(STAMPS)/route.done
 # Pictures for a run record in runs/, at a size fit to commit: make pictures RUN=r4
 pictures: finish
 	test -n "$(RUN)"
-	for picture in global_route_congestion routed_layout; do \
+	for picture in global_route_congestion routed_layout routed_clock_tree; do \
 	  convert $(FLOW_BUILD)/$$picture.png -colors 64 $(FLOW_ROOT)/runs/$(RUN)_$$picture.png || exit 1; \
 	done
 
 # Hand-off views: GDS, LEF, netlist, SPEF and Liberty by corner, SDC by mode
-# The timing views read the constraints without their driving cells.
+# Each corner's SPEF and Liberty come from a session that loads that corner alone, and the
+# Liberty from the constraints without their driving cells. That copy of the constraints
+# and the sessions' logs stay in logs/ beside the views.
 $(STAMPS)/handoff.done: $(STAMPS)/handoff.inputs $(STAMPS)/finish.done
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	sed '/set_driving_cell/d' $(FLOW_ROOT)/constraints/sk_flagger.sdc > $(FLOW_BUILD)/views.sdc
+	mkdir -p $(HANDOFF)/logs
+	sed '/set_driving_cell/d' $(FLOW_ROOT)/constraints/sk_flagger.sdc > $(HANDOFF)/logs/views.sdc
 	for corner in slow typ fast; do \
-	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_SDC=$(FLOW_BUILD)/views.sdc HANDOFF_DIR=$(HANDOFF) || exit 1; \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_views.tcl LOG_DIR=$(HANDOFF)/logs RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_SDC=$(HANDOFF)/logs/views.sdc HANDOFF_DIR=$(HANDOFF) SIGNOFF_MODE= || exit 1; \
 	done
 	for mode in func shift; do \
-	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_abstract.tcl RUN_LOG_NAME_STEM=views_$$mode \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_abstract.tcl LOG_DIR=$(HANDOFF)/logs RUN_LOG_NAME_STEM=views_$$mode \
 	    SIGNOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF) || exit 1; \
 	done
 	cp $(FINAL_GDS) $(HANDOFF)/sk_flagger.gds

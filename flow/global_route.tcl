@@ -6,4 +6,3 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-source $::env(PROJECT_ROOT)/flow/clock_leaves.tcl

@@ -75,6 +75,29 @@ foreach level {1 2 3 4 5} {
   dict set layer_values Metal$level [list $resistance $capacitance]
 }
 
+# Via resistance a cut, from the kit's technology LEF as OpenRCX takes it
+# The cut layers in the database can't be read instead: ORFS sources the platform's setRC.tcl
+# in detailed placement, which writes 2 ohm over the kit's 20 ohm for every later stage.
+set via_resistance {}
+set lef [open $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef]
+set cut_layer ""
+while {[gets $lef line] >= 0} {
+  if {[regexp {^LAYER (\S+)} $line -> name]} {
+    set cut_layer ""
+  } elseif {[regexp {^\s+TYPE\s+CUT} $line]} {
+    set cut_layer $name
+  } elseif {[regexp {^END} $line]} {
+    set cut_layer ""
+  } elseif {$cut_layer in {Via1 Via2 Via3 Via4 TopVia1 TopVia2}
+            && [regexp {^\s+RESISTANCE\s+([\d.]+)} $line -> ohms]} {
+    dict set via_resistance $cut_layer $ohms
+  }
+}
+close $lef
+if {[dict size $via_resistance] != 6} {
+  error "layer_rc.tcl: via resistance found for [dict keys $via_resistance] only"
+}
+
 # OpenRCX rules are in kohm and pF a um, the units of the kit's Liberty
 set corners [expr {[info exists ::env(CORNERS)] && $::env(CORNERS) ne "" ? $::env(CORNERS) : {}}]
 foreach corner [expr {[llength $corners] ? $corners : {{}}}] {
@@ -85,9 +108,8 @@ foreach corner [expr {[llength $corners] ? $corners : {{}}}] {
     set_layer_rc -layer $name {*}$corner_option \
       -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
   }
-  foreach cut {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
-    set_layer_rc -via $cut {*}$corner_option \
-      -resistance [expr {[[$tech findLayer $cut] getResistance] / 1000.0}]
+  dict for {cut resistance} $via_resistance {
+    set_layer_rc -via $cut {*}$corner_option -resistance [expr {$resistance / 1000.0}]
   }
 
   # Estimates route horizontal nets on Metal3 and vertical ones on Metal2 and Metal4

@@ -1,5 +1,5 @@
 # Pictures of the routed block, run from its build folder under openroad -gui
-# PICTURE selects one, since each reads its own database: congestion or layout.
+# PICTURE selects one, since each reads its own database: congestion, layout or clock.
 
 set picture $::env(PICTURE)
 set results [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "."}]
@@ -25,6 +25,14 @@ if {$picture eq "congestion"} {
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   gui::set_heatmap Routing ShowLegend 1
   save_image -area $area -width 1000 global_route_congestion.png
+} elseif {$picture eq "clock"} {
+  # Clock tree: the routed clock nets over the macros and the clock buffers
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/Macro" visible true
+  gui::set_display_controls "Instances/StdCells/Clock tree/*" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  save_image -area $area -width 1000 routed_clock_tree.png
 } else {
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
