@@ -91,3 +91,35 @@ TOPMETAL2_GDS = $(CHECKS_RESULTS)/6_final.gds
 check-no-topmetal2:
 	test -n "$(PYTHON_EXE)"
 	$(PYTHON_EXE) scripts/check_topmetal2.py --gds $(TOPMETAL2_GDS) --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+# Hand-off views read back as the chip reads them
+VIEWS_DIR = $(BUILD)/handoff
+VIEWS_BUILD = $(CHECKS_BUILD)/views
+VIEWS_DATABASE = $(CHECKS_RESULTS)/6_final.odb
+VIEWS_CORNERS = slow typ fast
+VIEWS_STA = sta -no_splash -exit
+VIEWS_ENV = VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_OUT=$(abspath $(VIEWS_BUILD)) \
+  VIEWS_DATABASE=$(abspath $(VIEWS_DATABASE)) VIEWS_SDC=$(abspath $(VIEWS_BUILD))/views.sdc \
+  PROJECT_ROOT=$(CURDIR) SIGNOFF_MODE=
+
+.PHONY: check-views
+
+check-views:
+	mkdir -p $(VIEWS_BUILD)
+	test -f $(VIEWS_DATABASE)
+	sed '/set_driving_cell/d' constraints/sk_flagger.sdc > $(VIEWS_BUILD)/views.sdc
+	failed=0; \
+	$(VIEWS_ENV) VIEWS_STEP=abstract $(CHECKS_OPENROAD) scripts/read_views.tcl > $(VIEWS_BUILD)/abstract.log 2>&1; \
+	grep -v "^\[INFO\|^\[WARNING ORD-0039" $(VIEWS_BUILD)/abstract.log; \
+	grep -q "^VIEWS PASS" $(VIEWS_BUILD)/abstract.log || failed=1; \
+	for corner in $(VIEWS_CORNERS); do \
+	  $(VIEWS_ENV) VIEWS_STEP=block VIEWS_CORNER=$$corner $(CHECKS_OPENROAD) scripts/read_views.tcl \
+	    > $(VIEWS_BUILD)/block_$$corner.log 2>&1; \
+	  grep "^FAIL\|^VIEWS\|^clock\|^parasitics\|rror" $(VIEWS_BUILD)/block_$$corner.log; \
+	  grep -q "^VIEWS PASS" $(VIEWS_BUILD)/block_$$corner.log || failed=1; \
+	  $(VIEWS_ENV) VIEWS_STEP=model VIEWS_CORNER=$$corner $(VIEWS_STA) scripts/read_views.tcl \
+	    > $(VIEWS_BUILD)/model_$$corner.log 2>&1; \
+	  grep "^FAIL\|^VIEWS\|^compared\|rror" $(VIEWS_BUILD)/model_$$corner.log; \
+	  grep -q "^VIEWS PASS" $(VIEWS_BUILD)/model_$$corner.log || failed=1; \
+	done; \
+	exit $$failed
