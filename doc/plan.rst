@@ -588,8 +588,32 @@ between DOUT and that flop. At the fast corner the earliest read data arrives
 capture flop's hold. The 256x64 macros are faster by 1.4 ns and have more room.
 
 The flow builds the register tree first and then hangs the macro clock pins on
-a tree node that leads the mean register arrival by the offset. The project's
-skew script measures the offset at both corners after the tree is built.
+a tree node that leads the mean register arrival by the offset. It aims at
+1.16 ns at slow and at least 0.40 ns at fast, because the DIN hold of about
+0.42 ns at fast binds before the slow minimum does, and the upper end of 1.2 ns
+at slow keeps the paths into the macros above 6 ns. The project's skew script
+measures the offset at both corners after the tree is built.
+
+Clock tree
+~~~~~~~~~~
+
+The middle macro row splits the registers into a north side (band B2 and the
+space above PYR_B) and a south side (band B1). A tree that spans both sides has
+to reach across the row through a channel, and its buffers, once moved off the
+macros, can land on the wrong side of the row from their registers. The tree is
+therefore grown per side. Before the tree is built, a clock gate whose registers
+lie on both sides gets a copy for the smaller side, with the same enable and test
+enable, and every gate is placed at the centre of its own registers. The
+ungated registers get one buffer per side on the clock port's net. The tree
+builder then grows a separate tree under each of these, and only the trunk to
+the south side and the macro taps cross the row.
+
+Every cluster holds at most eight sinks, since Liberty's fanout limit of 8 binds
+clock nets too, and the tree uses ``sg13g2_buf_8`` below a ``buf_16`` root. That
+keeps the clock-pin slew under 150 ps at typical without buffers for single
+registers. Before the tree exists, the constraints give the macro clock pins an
+ideal latency of -1.16 ns and add 0.3 ns of setup uncertainty for skew, so that
+placement sees the timing that the built tree will give.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -734,7 +758,10 @@ band B2, and the east pins (``east_valid``, ``east_sof``, ``east_data``,
 the part of the south edge that no macro covers, which is the free west slot,
 with ``clk`` nearest the west channel. The middle of the south edge is covered
 by DLY1, which is flush with the edge, so the clock enters beside the channel
-that carries its trunk to band B2.
+that carries its trunk to band B2. Each group of pins keeps its buses in bit
+order along the edge. The buffer of every port is placed next to its pin, so
+that a long route lies between a register and the port buffer, where repair can
+size and split it.
 
 When the columns do not fit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -825,7 +852,7 @@ Figure                             Estimate here             Source of the measu
 =================================  ========================  ==============================================
 Cell area                          0.527 mm\ :sup:`2`        synthesis, in the README's table
 Core and die                       2,405 x 1,503 um core     floorplan generator, in the README's table
-Macro clock offset                 0.8 ns slow, 0.35 fast    skew script after the clock tree
+Macro clock offset                 1.16 ns slow, 0.40 fast   skew script after the clock tree
 SRAM timing                        Liberty, as above         sign-off timing with extracted parasitics
 Macro power                        11 mW, busiest macro      sign-off power from the workload run
 Static IR drop                     under 1 mV of 36 mV       sign-off IR check
