@@ -52,6 +52,7 @@ STAGE_FILES_place = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl pre_resize.tc
 STAGE_FILES_cts = $(addprefix $(FLOW_ROOT)/flow/,clock_bands.tcl cts.tcl report_stage.tcl)
 STAGE_FILES_grt = $(addprefix $(FLOW_ROOT)/flow/,global_route.tcl report_stage.tcl)
 STAGE_FILES_route =
+STAGE_FILES_eco = $(FLOW_ROOT)/flow/eco.tcl
 STAGE_FILES_finish = $(addprefix $(FLOW_ROOT)/flow/,report_stage.tcl save_route_images.tcl)
 STAGE_FILES_handoff = $(addprefix $(FLOW_ROOT)/flow/,write_views.tcl write_abstract.tcl)
 
@@ -65,7 +66,7 @@ $(STAMPS)/synth.inputs: $(FLOW_BUILD)/cells.mk
 .PHONY: FORCE
 FORCE:
 
-.PHONY: synth floorplan place cts grt route finish handoff flow pictures check-floorplan
+.PHONY: synth floorplan place cts grt route eco finish handoff flow pictures check-floorplan
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -73,6 +74,7 @@ place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 finish: $(STAMPS)/finish.done
 handoff: $(STAMPS)/handoff.done
 flow: handoff
@@ -114,12 +116,22 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.inputs $(STAMPS)/cts.done
 	touch $@
 
 # Detailed route
+# The routed database is kept as 5_3_routed.odb, the ECO's input, since 5_route.odb, which the
+# finish stage reads, is the ECO's output.
 $(STAMPS)/route.done: $(STAMPS)/route.inputs $(STAMPS)/grt.done
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_3_routed.odb
+	touch $@
+
+# Hold, setup and electrical ECO on the routed database, with extracted wires
+$(STAMPS)/eco.done: $(STAMPS)/eco.inputs $(STAMPS)/route.done
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT=5_3_routed.odb ECO_OUTPUT=5_4_eco.odb
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
 # Final database, reports, GDS and pictures
-$(STAMPS)/finish.done: $(STAMPS)/finish.inputs $(STAMPS)/route.done
+$(STAMPS)/finish.done: $(STAMPS)/finish.inputs $(STAMPS)/eco.done
 	$(FLOW_ORFS) do-finish
 	$(FLOW_ORFS) do-gds
 	for picture in congestion layout clock; do \

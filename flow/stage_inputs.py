@@ -14,6 +14,7 @@ CONFIG_SECTIONS = {
     "cts": ["Clock tree"],
     "grt": ["Global route"],
     "route": ["Detailed route"],
+    "eco": [],
     "finish": ["Finish"],
     "handoff": [],
 }

@@ -193,7 +193,8 @@ def placed_box(box, macro):
 
 
 def check_pins(report, block, units, die):
-    width = die[2] - die[0]
+    clock_box = None
+    south_ends = []
     for bterm in block.getBTerms():
         name = bterm.getName()
         boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
@@ -213,11 +214,19 @@ def check_pins(report, block, units, die):
         detail = "%s on the %s edge, %s" % (name, side, layer)
         passed = side == wanted and layer in SIGNAL_LAYERS
         if name == "clk":
-            middle = (die[0] + die[2]) / 2
-            centre = (box[0] + box[2]) / 2
-            passed = passed and abs(centre - middle) <= 0.01 * width
-            detail += ", %.1f um from the middle" % (centre - middle)
+            clock_box = box
+            continue
         report.check("pin side", passed, detail)
+        if side == "south":
+            south_ends.append(box[2])
+    # The clock enters at the east end of the south pins, beside the west channel
+    if clock_box is not None:
+        side = "south" if clock_box[1] <= die[1] + 1e-3 else "elsewhere"
+        centre = (clock_box[0] + clock_box[2]) / 2
+        last = max(south_ends, default=die[0])
+        report.check("pin side", side == "south" and last < centre <= last + CHANNEL,
+                     "clk on the %s edge, %.1f um east of the last south pin (within %.0f um)"
+                     % (side, centre - last, CHANNEL))
 
 
 def check_layers(report, block, settings):

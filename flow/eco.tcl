@@ -1,0 +1,423 @@
+# Hold and electrical ECO on the routed database: ECO_INPUT in, ECO_OUTPUT out
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set input [file join $::env(RESULTS_DIR) $::env(ECO_INPUT)]
+set output [file join $::env(RESULTS_DIR) $::env(ECO_OUTPUT)]
+set eco_step [file rootname [file tail $output]]
+
+# Corners
+# Each outer corner is timed twice, with nominal wires and at its own RC bound. Hold on the
+# paths into the separately buffered clock leaves is worse with nominal wires at fast and with
+# the maximum at slow, and sign-off falls between the two.
+set scenes {slow slow_nominal typ fast fast_nominal}
+set scene_rc {slow max slow_nominal nominal typ nominal fast min fast_nominal nominal}
+define_corners {*}$scenes
+foreach scene $scenes {
+  set corner [lindex [split $scene _] 0]
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $scene $library
+  }
+}
+read_db $input
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach corner {slow typ fast} {
+  foreach master [lsort -unique [lmap inst $macros {[$inst getMaster] getName}]] {
+    if {[lsearch -glob $::env([string toupper $corner]_LIB_FILES) */${master}_*] < 0} {
+      utl::error FLW 960 "no $corner Liberty view of $master"
+    }
+  }
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Constraints
+# Flow mode leaves scan_en and test_mode free, so one repair covers the functional and the
+# shift paths. Hold does not depend on the period, and setup on the shift paths is held here
+# to the functional period.
+unset -nocomplain ::env(SIGNOFF_MODE)
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/sk_flagger.sdc
+
+# Wire estimates for the nets that the repair changes
+set ::env(CORNERS) $scenes
+source $::env(LAYER_PARASITICS_FILE)
+
+# Extraction
+# extract_parasitics rewrites the wires of the database in memory into a form that the
+# detailed router misreads, with shorts at nearly every via and diagonals at the pins off the
+# track grid (DRT-1010). Each extraction therefore runs in an openroad session of its own,
+# on a database file. adjust_rc scales the wires already extracted, by its ratio to the
+# factor that it was last given, so each bound is set after its extraction and reset after.
+set rc_scale [dict create nominal 1.0 max [dict get $corner_scale slow] min [dict get $corner_scale fast]]
+
+proc extract_wires {database stem} {
+  set script_name $::env(OBJECTS_DIR)/${stem}_extract.tcl
+  set script [open $script_name w]
+  puts $script "read_db $database"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  dict for {rc scale} $::rc_scale {
+    puts $script "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules"
+    puts $script "adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale"
+    puts $script "write_spef $::env(OBJECTS_DIR)/${stem}_$rc.spef"
+    puts $script "adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0"
+  }
+  close $script
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash $script_name >@ stdout 2>@ stderr
+  dict for {scene rc} $::scene_rc {
+    read_spef -corner $scene $::env(OBJECTS_DIR)/${stem}_$rc.spef
+  }
+}
+
+# Nets into the macros' DIN and BM pins
+# The macros sample DIN and BM late and take an early clock for it, so a delay cell there
+# would only cost the write path. The nets are held as they are, and their drivers checked after.
+set macro_data_nets {}
+set macro_data_drivers {}
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^[AB]_(DIN|BM)\[} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    dict set macro_data_drivers [$inst getName]/[[$iterm getMTerm] getName] \
+      [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
+    dict set macro_data_nets [$net getName] $net
+  }
+}
+
+proc macro_data_changes {} {
+  set changes {}
+  dict for {pin driver_name} $::macro_data_drivers {
+    set driver [[[$::block findITerm $pin] getNet] getFirstOutput]
+    set current [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
+    if {$current ne $driver_name || ($driver ne "NULL"
+        && [string match sg13g2_dlygate* [[[$driver getInst] getMaster] getName]])} {
+      lappend changes $pin
+    }
+  }
+  return $changes
+}
+
+proc report_figures {label} {
+  puts "\n$label"
+  foreach scene $::scenes {
+    set misses [find_timing_paths -path_delay min -scenes $scene -slack_max 0 \
+      -group_path_count 100000 -endpoint_path_count 1]
+    puts [format "hold   %-12s worst %7.3f ns  total %8.3f ns  %4d endpoints" $scene \
+      [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene] [llength $misses]]
+  }
+  foreach scene {slow slow_nominal} {
+    set misses [find_timing_paths -path_delay max -scenes $scene -slack_max 0 \
+      -group_path_count 100000 -endpoint_path_count 1]
+    puts [format "setup  %-12s worst %7.3f ns  total %8.3f ns  %4d endpoints" $scene \
+      [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] [llength $misses]]
+  }
+  foreach check {max_slew max_capacitance max_fanout} {
+    utl::teeStringBegin
+    report_check_types -$check -violators
+    puts "$check misses [regexp -all {\(VIOLATED\)} [utl::teeStringEnd]]"
+  }
+  puts "macro DIN and BM pins with a new driver or a delay cell [llength [macro_data_changes]]"
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 3
+  report_design_area
+}
+
+proc cells_area {names} {
+  set area 0.0
+  foreach inst_name $names {
+    set master [[$::block findInst $inst_name] getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($::units * $::units)}]
+  }
+  return $area
+}
+
+extract_wires $input ${eco_step}_before
+report_figures "before the ECO"
+
+# Repair
+remove_fillers
+dict for {net_name net} $macro_data_nets {
+  $net setDoNotTouch 1
+}
+
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+  return [lsort $pins]
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] \
+    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [net_pins $net]
+}
+
+source $::env(FASTROUTE_TCL)
+# The capacities of the global-route stage
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+
+# Capacitance and slew
+# The routed nets carry their extracted load, so repair works close to Liberty's limits. The
+# 20% margins of the earlier stages cover estimated wires.
+set repair_options {}
+append_env_var repair_options MATCH_CELL_FOOTPRINT -match_cell_footprint 0
+log_cmd repair_design -cap_margin 5 -slew_margin 5 {*}$repair_options
+
+# Capacitance that repair leaves
+# repair_design judges a new wire by the estimate, and a few long routed nets stay over
+# Liberty's limit with their extracted load (six in r9). Such a driver takes the next drive
+# strength of its family, which doubles its limit, and a macro output, which cannot be
+# resized, gets a buffer of its own.
+utl::teeStringBegin
+report_check_types -max_capacitance -violators
+set capacitance_report [utl::teeStringEnd]
+set capacitance_pins [lsort -unique [regexp -all -inline -line {^\S+(?=\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\))} \
+  $capacitance_report]]
+set capacitance_index 0
+# Sign-off scales the extracted capacitance a little more than the kit's rule files give, so
+# a macro output, whose Liberty limit is only 64 fF, is buffered from 58 fF on.
+set slow_scene [sta::find_scene slow]
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    if {[sta::Net_capacitance $net $slow_scene max] > 58e-15} {
+      lappend capacitance_pins $pin_name
+    }
+  }
+}
+set capacitance_pins [lsort -unique $capacitance_pins]
+
+foreach pin_name $capacitance_pins {
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    # The database keeps the brackets of bus bits escaped
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
+  }
+  if {$iterm eq "NULL"} {
+    utl::error FLW 966 "capacitance miss at $pin_name, which is not an instance pin"
+  }
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_output_$capacitance_index]
+    set buffered_net [odb::dbNet_create $block eco_output_net_$capacitance_index]
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} continue
+      $load disconnect
+      $load connect $buffered_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered_net
+    $buffer setLocation {*}[lrange [$iterm getAvgXY] 1 2]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 967 "$pin_name: buffered"
+    incr capacitance_index
+    continue
+  }
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_(\d+)$} $master_name -> family strength]} {
+    utl::error FLW 968 "capacitance miss at $pin_name on $master_name, which has no drive strengths"
+  }
+  set stronger {}
+  foreach size {2 4 8 16} {
+    if {$size > $strength && [[ord::get_db] findMaster ${family}_$size] ne "NULL"} {
+      set stronger [[ord::get_db] findMaster ${family}_$size]
+      break
+    }
+  }
+  if {$stronger eq {}} {
+    utl::error FLW 969 "capacitance miss at $pin_name on $master_name, the strongest of its family"
+  }
+  $inst swapMaster $stronger
+  utl::info FLW 970 "$pin_name: $master_name to [$stronger getName]"
+}
+
+# Setup
+log_cmd repair_timing -setup -setup_margin 0.05 {*}$repair_options -verbose
+
+# Hold
+set cells_before_hold {}
+foreach inst [$block getInsts] {
+  dict set cells_before_hold [$inst getName] 1
+}
+log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  {*}$repair_options -verbose
+
+dict for {net_name net} $macro_data_nets {
+  $net setDoNotTouch 0
+}
+
+# Leftover hold misses
+# repair_timing -hold can leave a few endpoints (RSZ-0064), here mostly scan inputs on the
+# held nets into the macros. Each gets a delay cell right at its own pin, which leaves the
+# macro pins on those nets as they were. A dlygate4sd3_1 adds about 0.8 ns at slow.
+set leftovers [lmap path [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) \
+  -group_path_count 1000 -endpoint_path_count 1] {get_property $path endpoint}]
+set leftover_index 0
+foreach pin $leftovers {
+  set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+  if {[$master isBlock] || [get_property $pin slack_max] < 1.5} {
+    utl::warn FLW 961 "hold at [get_full_name $pin] left as it is"
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
+    -buffer_name eco_hold_$leftover_index -net_name eco_hold_net_$leftover_index
+  incr leftover_index
+}
+
+set hold_cells {}
+set hold_masters {}
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before_hold [$inst getName]]} continue
+  lappend hold_cells [$inst getName]
+  dict incr hold_masters [[$inst getMaster] getName]
+}
+puts "hold cells added [llength $hold_cells], [format %.1f [cells_area $hold_cells]] um2: $hold_masters"
+
+set macro_changes [macro_data_changes]
+if {[llength $macro_changes]} {
+  utl::error FLW 962 "repair changed the drivers of [llength $macro_changes] macro DIN and BM pins,\
+    first [lindex $macro_changes 0]"
+}
+
+# Legalization
+# Unchanged cells are locked, so only new and resized cells move.
+set unchanged {}
+foreach inst [$block getInsts] {
+  set inst_name [$inst getName]
+  if {![dict exists $cells_before $inst_name]} continue
+  lassign [dict get $cells_before $inst_name] master location status
+  if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
+  }
+}
+log_cmd detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Touched nets
+# Every net with a new, resized or moved cell on it, or a changed pin list, loses its wires,
+# so the router draws it again from the new guides.
+set touched {}
+foreach inst [$block getInsts] {
+  set inst_name [$inst getName]
+  if {[dict exists $cells_before $inst_name]} {
+    lassign [dict get $cells_before $inst_name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set touched [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+}
+foreach net [$block getNets] {
+  set net_name [$net getName]
+  if {![dict exists $nets_before $net_name] || [dict get $nets_before $net_name] ne [net_pins $net]} {
+    dict set touched $net_name $net
+  }
+}
+set rerouted 0
+dict for {net_name net} $touched {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "nets to route again $rerouted"
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${eco_step}_congestion.rpt
+
+# Detailed route, with the flow's settings
+set route_options {}
+append_env_var route_options dbProcessNode -db_process_node 1
+append_env_var route_options OR_SEED -or_seed 1
+append_env_var route_options OR_K -or_k 1
+append_env_var route_options VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_options VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_options DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_options REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_options DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_options -verbose 1 -drc_report_iter_step 5
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+  set route_options $::env(DETAILED_ROUTE_ARGS)
+}
+lappend route_options -output_drc $::env(REPORTS_DIR)/${eco_step}_drc.rpt
+
+# The router can stop on a pin of an untouched net beside a new cell (DRT-1231). Those nets
+# lose their wires too, and the route runs again.
+proc route_detailed {} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {log_cmd detailed_route {*}$::route_options} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} return
+
+    set nets {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+      lappend nets [[$::block findITerm $pin] getNet]
+    }
+    if {$attempt == 3 || ![llength $nets]} {
+      error $message
+    }
+    utl::warn FLW 963 "$message: [llength $nets] more nets routed again"
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+route_detailed
+
+# Antennas
+# Rerouted long nets can break the antenna rules again. The diodes need free sites, so this
+# comes before the fill.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  route_detailed
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/${eco_step}_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 964 "unrouted nets after the ECO"
+}
+set route_violations [drt::detailed_route_num_drvs]
+puts "routing violations $route_violations"
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+if {$route_violations > 0} {
+  set output [file rootname $output]-failed.odb
+}
+write_db $output
+
+extract_wires $output ${eco_step}_after
+report_figures "after the ECO"
+puts "hold cells added [llength $hold_cells], [format %.1f [cells_area $hold_cells]] um2"
+if {$route_violations > 0} {
+  utl::error FLW 965 "$route_violations routing violations after the ECO, database written to $output"
+}
