@@ -18,9 +18,35 @@ r3    5           detailed place     +1.155      0        -0.704      -         
 r4    5           sign-off           +1.176      0        -0.045      0         414    27,772      547,343
 r5    5           sign-off           -           0        -0.158      0         0      28,174      555,440
 r6    5           route, checks      +0.692      0        -0.274      0         -      27,832      -
+r7    5           sign-off           -0.274      -0.455   +0.014      0         2      27,223      516,097
+r8    5           sign-off           -0.267      -0.669   +0.009      0         2      25,234      499,303
+r9e   5           sign-off           +0.222      0        +0.020      0         0      25,286      500,120
 ====  ==========  =================  ==========  =======  ==========  ========  =====  ==========  ===========
 
-Rows r4 and r5 give sign-off's extracted figures (WNS and hold are the worst
+Rows r4, r5 and r7 on give sign-off's extracted figures (WNS and hold are the worst
 over the corners; DRC counts markers of the KLayout deck). Their stage-by-stage
 figures are in their records. ``runs/signoff.csv`` holds the figures of the last whole sign-off run once one
 has been recorded.
+
+Flow correlation and stage margins of every run that reached routing, from
+``make check-rc-correlation`` and ``make check-stage-margins`` on its databases.
+Capacitance is the worst per-layer error of the estimate against OpenRCX (limit 8%),
+path delay the estimate against extraction on the 200 worst setup paths (limit 5%),
+and each stage margin is that stage's WNS at slow in ``func`` less sign-off's WNS
+(allowed -0.433 to 0 ns). A dash is a figure that was not measured on that run.
+
+====  ===========  ================================  ==========  ==========  ============
+Run   Capacitance  Path delay: mean, worst, over 5%  Placement   Clock tree  Global route
+====  ===========  ================================  ==========  ==========  ============
+r4    -            -                                 -           +0.044      -0.759
+r5    2.2%         +7.46%, +14.08%, 155              -           -           -
+r6    2.5%         +6.68%, +17.55%, 141              +0.397      +0.672      -0.595
+r7    2.9%         +7.51%, +13.93%, 142              +1.385      +1.484      +0.245
+r8    4.0%         +5.25%, +13.69%, 124              +1.703      +1.690      +0.701
+r9e   3.4%         +5.10%, +13.69%, 129              +1.214      +1.201      +0.211
+====  ===========  ================================  ==========  ==========  ============
+
+The r4 margins were measured against the check's own extraction, not sign-off's
+report. The records of r6 (``r6_rc_correlation.rst``) and of r8 and r9 give the
+causes: the pin wires of the global-route estimate, and nets that detour through a
+channel of the middle macro row.
