@@ -110,3 +110,19 @@ side to the south and gave a global-route WNS at slow in ``func`` of +0.923 ns a
 against 31,474 um2 of buffers. It was not routed, so its effect on the detouring nets
 and on sign-off is not known, and the flow keeps 0.55. A region for the evaluator in
 the north-east slot was not tried.
+
+Known weaknesses of the ECO stage
+---------------------------------
+
+- The stage reads the constraints before the parasitics, so ``at_mean_arrival``
+  picks the port budgets' reference from the registers' arrivals without wires. On a
+  copy of r6 this left a hold miss of 0.096 ns at fast from ``scan_in[6]`` that
+  sign-off found and the ECO did not. Reading the constraints after the parasitics
+  (and the parasitics again for the port loads) fixed it there, but that change was
+  not run through the whole stage and is not in the flow. On r9f sign-off passes hold.
+- The stage times flow mode, with ``scan_en`` and ``test_mode`` free, so its setup
+  repair also works on paths from those pins into the clock gates that are false in
+  both sign-off modes.
+- It extracts in a separate OpenROAD session from the database file: extracting in
+  the routing session left wires that the detailed router misread (DRT-1010 and about
+  179,000 shorts on a copy of r6).
