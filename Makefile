@@ -37,8 +37,9 @@ test: model-test bench scales place check-floorplan early
 OWN_CHECKS = check-floorplan check-reset-x check-scan-shift check-clock check-rc-correlation check-views \
   check-stage-margins check-no-topmetal2
 
+# The bench, gate simulation, mutants and power read the generated cases.
 # RECORD=1 also writes this run's figures into runs/signoff.csv and runs/stage_margins.csv.
-signoff: flow
+signoff: flow cases
 	status=0; \
 	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/sk_flagger $(if $(RECORD),--record) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
