@@ -21,12 +21,14 @@ r6    5           route, checks      +0.692      0        -0.274      0         
 r7    5           sign-off           -0.274      -0.455   +0.014      0         2      27,223      516,097
 r8    5           sign-off           -0.267      -0.669   +0.009      0         2      25,234      499,303
 r9e   5           sign-off           +0.222      0        +0.020      0         0      25,286      500,120
+r10   5           sign-off, part     met         0        met         0         -      -           -
+r11   5           sign-off, release  +0.225      0        +0.019      0         0      25,288      500,148
 ====  ==========  =================  ==========  =======  ==========  ========  =====  ==========  ===========
 
 Rows r4, r5 and r7 on give sign-off's extracted figures (WNS and hold are the worst
 over the corners; DRC counts markers of the KLayout deck). Their stage-by-stage
-figures are in their records. ``runs/signoff.csv`` holds the figures of the last whole sign-off run once one
-has been recorded.
+figures are in their records. ``runs/signoff.csv`` holds the figures of run r11, the release run, recorded by
+``make signoff RECORD=1``, and ``runs/stage_margins.csv`` its stage margins.
 
 Flow correlation and stage margins of every run that reached routing, from
 ``make check-rc-correlation`` and ``make check-stage-margins`` on its databases.
@@ -44,6 +46,7 @@ r6    2.5%         +6.68%, +17.55%, 141              +0.397      +0.672      -0.
 r7    2.9%         +7.51%, +13.93%, 142              +1.385      +1.484      +0.245
 r8    4.0%         +5.25%, +13.69%, 124              +1.703      +1.690      +0.701
 r9e   3.4%         +5.10%, +13.69%, 129              +1.214      +1.201      +0.211
+r11   3.4%         +5.11%, +13.69%, 129              +1.211      +1.198      +0.209
 ====  ===========  ================================  ==========  ==========  ============
 
 The r4 margins were measured against the check's own extraction, not sign-off's
