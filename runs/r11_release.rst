@@ -73,3 +73,15 @@ The layout equals that of r9f (the ECO of r9, same figures in every report), as 
 flow repeats exactly at a fixed thread count.
 
 .. image:: r11_routed_clock_tree.png
+
+Release bars
+------------
+
+``signoff run signoff/sk_flagger.toml --release`` on the same build, after r11 had
+written ``runs/signoff.csv``, compared the record and passed in 8.6 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS sk_flagger: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release bars do not read the project's own checks, so the two misses above stand.

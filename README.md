@@ -2,35 +2,55 @@
 
 `sk_flagger` is the RFI flagger of the pulsar and transient search back-end, between the channelizer (west) and the dedispersion engine (east). It takes one complex 8+8-bit sample per cycle in 528-slot frames, integrates the power of each of 512 channels over four frames, and tests spectral kurtosis over 16-frame blocks at five scales (1x1, 1x4, 2x2, 4x4 and 4x16 blocks by channels). Integrals covered by a flagged group are replaced by the channel's last clean mean, and every integral leaves exactly 64 frames plus 8 cycles after its last sample. The block is built flat on IHP SG13G2 at 115.5 MHz with ten SRAM macros.
 
-![Routed layout, run r6](doc/images/routed_small.png)
+![Routed layout, run r11](doc/images/routed_small.png)
 
-The design is **not signed off**. The whole flow runs from RTL to GDS and the hand-off views, and the whole sign-off has run twice on the routed database (runs r4 and r5); run r6, with the power-grid fix that removed the one VDD-VSS short of r4 and r5, went through the routing, grid, timing and LVS checks only, and passes routing, grid, clocks and LVS. The r5 GDS is clean in DRC; the r6 GDS has not been through DRC. What still fails is listed with its figure and cause in `signoff/pending`: hold at every corner (-0.274 ns at fast, 53 endpoints in r6), two capacitance limits, the run record, and four of the project's own checks (final utilization, the slow macro clock offset, RC correlation of path delay, and the global-route stage margin). The RTL is frozen (see below).
+Release 1.0 is commit `4084e98`, built and checked by run r11 (`make signoff RECORD=1` from a clean checkout). **The sign-off command passes on it** (`SIGNOFF PASS sk_flagger: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`), and six of the project's eight own checks pass. **The design is not signed off**, because two targets of the specification that the project's own checks measure are still missed: the flow's estimated path delay correlates with extraction only to +5.11% on average (limit 5%), and the stage WNS after placement, clock tree and global route is more optimistic than sign-off's. Both are listed with their figures, causes and the attempts made in `signoff/pending`. The RTL is frozen (see below).
 
 ## Targets and results
 
-| Target (specification) | Measured | Run |
-| --- | --- | --- |
-| Core clock 8.658 ns at slow with 5% OCV and 0.26 ns setup uncertainty, both modes | setup slack +1.176 ns (func, slow, extracted); +20.58 ns in shift | sign-off, r4 |
-| Hold at slow, typical and fast, 0.05 ns uncertainty | -0.274 ns at fast (53 of 10,260 endpoints), -0.239 ns at typical, -0.079 ns at slow; r5 had -0.158 ns at fast and met slow | r6 (open) |
-| One input slot per cycle | `bench_samples_per_cycle` 1.0 | bench `workload` run |
-| Latency 33,792 to 33,804 cycles | 33,800 for every integral, in every run and on both netlists | bench, gate simulation r4 |
-| About 31,000 instances (ceiling 62,000) | 21,511 at synthesis, 27,772 placed cells after the tree and repair, NUM_SCALES 5 | r1, r4 |
-| Outline 1.6:1, 53% utilization | die 2394.72 x 1496.88 um (1.600:1); 54.20% placed, 56.51% final | r5 (final figure open) |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | routing check passes the layer limits; no TopMetal2 shape in the GDS | r4, r5 |
-| Static IR drop 3% per rail | 0.14% (1.7 mV) at 57.3 mW, fed over the TopMetal1 pins | sign-off, r4 |
-| Per-layer wire capacitance within 8% of OpenRCX | Metal2 +2.2%, Metal3 +0.3%, Metal4 -1.6%, Metal5 +0.6% | r5 |
-| Estimated delay of 200 worst paths within 5% of extracted | +7.46% on average, worst +14.08% | r5 (open) |
-| Stage margins (0 to 5% of the period pessimistic) | global route 0.759 ns pessimistic | r4 (open) |
-| Macro clock about 0.8 ns ahead at slow, 0.35 ns at fast (R8) | 1.221 ns and 0.517 ns | r5 (slow figure over the check's bound) |
-| Coverage 90% of lines and branches | 99.9% of lines, 99.3% of branches | sign-off, r4 |
-| Mutants 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20) | sign-off, r4 and r5 |
-| Equivalence, RTL against netlist, structure, crossings, gate simulation | pass | sign-off, r5 |
+All figures are from run r11 at commit `4084e98` unless the row names another run; the records are in `runs/`.
 
-Figures name their run; the records are in `runs/`.
+| Target (specification) | Measured | Status |
+| --- | --- | --- |
+| Core clock 8.658 ns at slow with 5% OCV and 0.26 ns setup uncertainty, both modes | setup slack +0.225 ns (func, slow, extracted) | met |
+| Hold at slow, typical and fast, 0.05 ns uncertainty | worst +0.019 ns over all corners and both modes; no delay cell on a macro DIN or BM pin | met |
+| Slew, capacitance and fanout | electrical check 19 of 19 | met |
+| One input slot per cycle | `bench_samples_per_cycle` 1.0 | met |
+| Latency 33,792 to 33,804 cycles | 33,800 for every integral, on RTL and both netlists | met |
+| About 31,000 instances, corrected to 21,511 at the freeze (ceiling 43,000) | 21,501 at synthesis, 25,288 after the tree, repair and ECO | met |
+| Outline 1.6:1 | die 2394.72 x 1496.88 um (3.5846 mm2, 1.600:1) | met |
+| Utilization 53% (the project's check: within 2.5 points) | 53.77% placed, 54.90% final | met |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | routing check passes; no TopMetal2 shape in the GDS | met |
+| Static IR drop 3% per rail | 0.102% (1.22 mV) and 0.065% (0.77 mV) at 51.6 mW on the workload | met |
+| DRC and LVS with the kit's decks | clean (density not checked; SRAM macros are black boxes) | met |
+| Macro clock ahead of the registers (R8): at least 0.8 ns at slow, 0.35 ns at fast, at most 1.2 ns at slow | 1.181 ns at slow, 0.469 ns at fast (tree stage) | met |
+| Per-layer wire capacitance within 8% of OpenRCX | Metal2 +2.5%, Metal3 -1.4%, Metal4 -1.3%, Metal5 -3.4% | met |
+| Estimated delay of 200 worst paths within 5% of extracted | mean +5.11%, worst +13.69%, 129 paths over 5% | **open** |
+| Stage margins (never more optimistic than sign-off, at most 5% of the period pessimistic) | placement +1.211, clock tree +1.198, global route +0.209 ns over sign-off | **open** |
+| Coverage 90% of lines and branches | 99.9% of lines, 99.3% of branches | met |
+| Mutants 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20) | met |
+| Equivalence, RTL against netlist, structure, crossings, gate simulation | pass | met |
+
+The figures of r11 are in `runs/signoff.csv` and `runs/stage_margins.csv`.
+
+## Release 1.0
+
+Release 1.0 is commit `4084e98`. Run r11 rebuilt it from a clean checkout and passed the sign-off command, and `signoff run signoff/sk_flagger.toml --release` on the same build then gave `SIGNOFF PASS sk_flagger: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the record of `runs/signoff.csv` compared (see `runs/r11_release.rst`). Flow correlation and stage margins, which the project's own checks measure, stay open, so release 1.0 is not signed off. `make flow` writes its hand-off views to `build/handoff/`:
+
+| View | Contents |
+| --- | --- |
+| `sk_flagger.gds` | the final layout, macros merged |
+| `sk_flagger.lef` | the abstract, pins on their edges, TopMetal1 supply pins, obstructions on Metal1 to TopMetal1 |
+| `sk_flagger_{slow,typ,fast}.lib` | timing models, each written in a session that loads that corner alone, without the clock port's driving cell |
+| `sk_flagger_{slow,typ,fast}.spef` | extracted parasitics at each corner's RC |
+| `sk_flagger.v` | the final netlist |
+| `sk_flagger_{func,shift}.sdc` | the constraints of each mode |
+
+`make check-views` reads them back as the chip would. How to place, power, clock and time the block is in *Integration notes of the spectral kurtosis RFI flagger* (`doc/integration.rst`).
 
 ## RTL freeze
 
-The RTL is frozen at NUM_SCALES 5, with the cell area of run r4: 547,343 um2 of standard cells after the tree and repair (378,976 um2 at synthesis) and 1,389,371 um2 of macros. At 53% and 1.6:1 these give the core of 2346.72 x 1466.64 um in a die of 2394.72 x 1496.88 um (runs r3 to r5). Later changes that the sign-off misses call for are to be made in the flow or as ECOs on the routed database.
+The RTL is frozen at NUM_SCALES 5, with the cell area of run r4: 547,343 um2 of standard cells after the tree and repair (378,976 um2 at synthesis) and 1,389,371 um2 of macros. At 53% and 1.6:1 these give the core of 2346.72 x 1466.64 um in a die of 2394.72 x 1496.88 um (runs r3 to r5). Later changes that the sign-off misses called for were made in the flow and in the ECO stage on the routed database, not in the RTL.
 
 ## Layout of the repository
 
@@ -42,9 +62,9 @@ The RTL is frozen at NUM_SCALES 5, with the cell area of run r4: 547,343 um2 of 
 | `tests/cases/` | bench vectors, generated by `make cases` from the model (not committed) |
 | `constraints/` | the SDC, read in `func`, `shift` and by the flow |
 | `flow/` | ORFS settings, hooks, the floorplan generator, power grid, cell lists, layer RC |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the clock-tree triage script |
 | `signoff/` | the sign-off configuration, the locked limits, the open items |
-| `doc/` | interface specification, design plan, review table |
+| `doc/` | interface specification, design plan, review table, integration notes |
 | `runs/` | the runs table and a record of each run that decided something |
 
 ## Tools
@@ -58,9 +78,9 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make test` | the test command of CI: model self-checks, bench cases, `signoff run --only lock,design,bench,coverage,mutants`, the bench at NUM_SCALES 3 and 4, the flow through detailed placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make cases` | bench vectors from the model |
 | `make scales` | the bench at three and four scales |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | flow stages, each saving its database in `build/flow/` and rerun only when its inputs' content changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` | flow stages, each saving its database in `build/flow/` and rerun only when its inputs' content changes; `eco` repairs capacitance, setup and hold on the routed database with extracted wires |
 | `make flow` | every stage and the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode) in `build/handoff/` |
-| `make signoff` | the flow, `signoff run` on the routed database, and every own check (`check-*` in `scripts/checks.mk`) |
+| `make signoff` | the flow, the bench cases, `signoff run` on the routed database, and every own check (`check-*` in `scripts/checks.mk`); `RECORD=1` records the run in `runs/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 
 `build/` may be a link to a folder elsewhere; nothing in it is committed.
