@@ -1,7 +1,9 @@
 include = "signoff/sk_flagger.limits.toml"
 design = "design.json"
-# Equivalence and the decks run long on a block of ten macros and about 30,000 cells
-patience = 6
+# Equivalence and the decks run long on a block of ten macros and about 30,000 cells. The
+# mutation check's equivalence proofs need the longer time-out too: at 6, a proof of mutant 31
+# (out_flag never reset) finished in one CI run and not in the next, which cost the bar.
+patience = 10
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/sk_flagger/base/1_2_yosys.v"
