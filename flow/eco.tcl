@@ -6,17 +6,16 @@ set input [file join $::env(RESULTS_DIR) $::env(ECO_INPUT)]
 set output [file join $::env(RESULTS_DIR) $::env(ECO_OUTPUT)]
 set eco_step [file rootname [file tail $output]]
 
-# Corners
+# Corners and modes
 # Each outer corner is timed twice, with nominal wires and at its own RC bound. Hold on the
 # paths into the separately buffered clock leaves is worse with nominal wires at fast and with
 # the maximum at slow, and sign-off falls between the two.
-set scenes {slow slow_nominal typ fast fast_nominal}
-set scene_rc {slow max slow_nominal nominal typ nominal fast min fast_nominal nominal}
-define_corners {*}$scenes
-foreach scene $scenes {
-  set corner [lindex [split $scene _] 0]
+set modes {func shift}
+set corner_names {slow slow_nominal typ fast fast_nominal}
+set corner_rc {slow max slow_nominal nominal typ nominal fast min fast_nominal nominal}
+foreach corner {slow typ fast} {
   foreach library $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $scene $library
+    read_liberty $library
   }
 }
 read_db $input
@@ -38,15 +37,19 @@ foreach corner {slow typ fast} {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Constraints
-# Flow mode leaves scan_en and test_mode free, so one repair covers the functional and the
-# shift paths. Hold does not depend on the period, and setup on the shift paths is held here
-# to the functional period.
-unset -nocomplain ::env(SIGNOFF_MODE)
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/sk_flagger.sdc
+# Scenes, one for each mode and corner
+set scenes {}
+foreach mode $modes {
+  set_mode $mode
+  foreach corner $corner_names {
+    set libraries $::env([string toupper [lindex [split $corner _] 0]]_LIB_FILES)
+    define_scene ${mode}_$corner -mode $mode -liberty [lmap library $libraries {file rootname [file tail $library]}]
+    lappend scenes ${mode}_$corner
+  }
+}
 
 # Wire estimates for the nets that the repair changes
+# layer_rc.tcl scales only corners named slow and fast, so every scene gets nominal estimates.
 set ::env(CORNERS) $scenes
 source $::env(LAYER_PARASITICS_FILE)
 
@@ -71,8 +74,36 @@ proc extract_wires {database stem} {
   }
   close $script
   exec $::env(OPENROAD_EXE) -exit -no_init -no_splash $script_name >@ stdout 2>@ stderr
-  dict for {scene rc} $::scene_rc {
-    read_spef -corner $scene $::env(OBJECTS_DIR)/${stem}_$rc.spef
+  foreach mode $::modes {
+    dict for {corner rc} $::corner_rc {
+      read_spef -corner ${mode}_$corner $::env(OBJECTS_DIR)/${stem}_$rc.spef
+    }
+  }
+}
+
+# Constraints
+# Each mode's SDC is read after the extracted wires, as sign-off reads it, because its port
+# budgets count from the mean clock arrival measured while it is read. It is read again after
+# every extraction. read_sdc -mode writes into the mode of the command scene, which is set
+# first. The sign-off helper keeps a single record of the ports delayed against a reference
+# pin and would refuse the same ports in the second mode, so each mode keeps its own record.
+set ::clock_tree_built 1
+set mode_references {}
+proc read_constraints {} {
+  foreach mode $::modes {
+    sta::set_cmd_scene [sta::find_scene ${mode}_slow]
+    namespace eval ::clock_arrival {}
+    set ::clock_arrival::referenced [expr {[dict exists $::mode_references $mode] ?
+      [dict get $::mode_references $mode] : {}}]
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc -mode $mode $::env(PROJECT_ROOT)/constraints/sk_flagger.sdc
+    dict set ::mode_references $mode $::clock_arrival::referenced
+    if {[lindex $::outside end-1] ne "-reference_pin"} {
+      utl::error FLW 971 "$mode: no clock arrival at the registers for the port budgets"
+    }
+    set arrivals [lmap corner $::corner_names {format "%s %.3f" $corner [mean_clock_arrival clk ${mode}_$corner]}]
+    puts "$mode port budgets from [get_full_name [lindex $::outside end]], mean clock arrival\
+      [join $arrivals {, }] ns"
   }
 }
 
@@ -107,25 +138,30 @@ proc macro_data_changes {} {
 
 proc report_figures {label} {
   puts "\n$label"
-  foreach scene $::scenes {
-    set misses [find_timing_paths -path_delay min -scenes $scene -slack_max 0 \
-      -group_path_count 100000 -endpoint_path_count 1]
-    puts [format "hold   %-12s worst %7.3f ns  total %8.3f ns  %4d endpoints" $scene \
-      [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene] [llength $misses]]
+  foreach mode $::modes {
+    foreach {check side} {hold min setup max} {
+      foreach corner $::corner_names {
+        set scene ${mode}_$corner
+        set misses [find_timing_paths -path_delay $side -scenes $scene -slack_max 0 \
+          -group_path_count 100000 -endpoint_path_count 1]
+        puts [format "%-6s %-5s %-12s worst %7.3f ns  total %8.3f ns  %4d endpoints" $check $mode $corner \
+          [sta::worst_slack -$side -scene $scene] [sta::total_negative_slack -$side -scene $scene] [llength $misses]]
+      }
+    }
   }
-  foreach scene {slow slow_nominal} {
-    set misses [find_timing_paths -path_delay max -scenes $scene -slack_max 0 \
-      -group_path_count 100000 -endpoint_path_count 1]
-    puts [format "setup  %-12s worst %7.3f ns  total %8.3f ns  %4d endpoints" $scene \
-      [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] [llength $misses]]
-  }
+  # A pin can be listed once for each mode
   foreach check {max_slew max_capacitance max_fanout} {
     utl::teeStringBegin
     report_check_types -$check -violators
-    puts "$check misses [regexp -all {\(VIOLATED\)} [utl::teeStringEnd]]"
+    set pins [regexp -all -inline -line {^\S+(?=[ \t].*\(VIOLATED\))} [utl::teeStringEnd]]
+    puts "$check misses [llength [lsort -unique $pins]]"
   }
   puts "macro DIN and BM pins with a new driver or a delay cell [llength [macro_data_changes]]"
-  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 3
+  foreach mode $::modes {
+    puts "\n$mode hold"
+    report_checks -path_delay min -scenes [get_scenes -modes $mode *] -group_path_count 10 -endpoint_path_count 1 \
+      -format end -digits 3
+  }
   report_design_area
 }
 
@@ -139,6 +175,7 @@ proc cells_area {names} {
 }
 
 extract_wires $input ${eco_step}_before
+read_constraints
 report_figures "before the ECO"
 
 # Repair
@@ -190,7 +227,7 @@ set capacitance_pins [lsort -unique [regexp -all -inline -line {^\S+(?=\s+[\d.]+
 set capacitance_index 0
 # Sign-off scales the extracted capacitance a little more than the kit's rule files give, so
 # a macro output, whose Liberty limit is only 64 fF, is buffered from 58 fF on.
-set slow_scene [sta::find_scene slow]
+set slow_scene [sta::find_scene func_slow]
 foreach inst $macros {
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -416,6 +453,7 @@ if {$route_violations > 0} {
 write_db $output
 
 extract_wires $output ${eco_step}_after
+read_constraints
 report_figures "after the ECO"
 puts "hold cells added [llength $hold_cells], [format %.1f [cells_area $hold_cells]] um2"
 if {$route_violations > 0} {
