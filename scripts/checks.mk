@@ -12,7 +12,7 @@ CHECKS_SRAM_MODELS = $(foreach macro,$(CHECKS_MACROS),$(CHECKS_SRAM)/$(macro).v)
 
 .PHONY: checks check-reset-x check-scan-shift check-clock check-rc-correlation check-stage-margins check-no-topmetal2
 
-checks: check-reset-x check-scan-shift check-clock check-rc-correlation check-stage-margins check-no-topmetal2
+checks: check-crossings check-reset-x check-scan-shift check-clock check-rc-correlation check-stage-margins check-no-topmetal2
 
 # Four-state reset
 # The RTL's assertions see unknown enables before rst_n first falls, so their messages are
@@ -71,11 +71,12 @@ check-clock:
 RC_DATABASE = $(CHECKS_RESULTS)/6_final.odb
 RC_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 RC_LAYER_RC = flow/layer_rc.tcl
+RC_ESTIMATE = global_routing
 
 check-rc-correlation:
 	mkdir -p $(CHECKS_BUILD)/rc
 	$(CHECKS_OPENROAD_PYTHON) scripts/rc_correlation.py --database $(RC_DATABASE) --rules $(RC_RULES) \
-	  --project $(CURDIR) --layer-rc $(RC_LAYER_RC) --spef $(CHECKS_BUILD)/rc/extracted.spef > $(CHECKS_BUILD)/rc/rc.log 2>&1; \
+	  --project $(CURDIR) --layer-rc $(RC_LAYER_RC) --estimate $(RC_ESTIMATE) --spef $(CHECKS_BUILD)/rc/extracted.spef > $(CHECKS_BUILD)/rc/rc.log 2>&1; \
 	  status=$$?; grep -v "^\[INFO\|^\[WARNING ORD-0039" $(CHECKS_BUILD)/rc/rc.log; exit $$status
 
 # Stage margins; RECORD=1 adds this run to the runs table
@@ -121,5 +122,24 @@ check-views:
 	    > $(VIEWS_BUILD)/model_$$corner.log 2>&1; \
 	  grep "^FAIL\|^VIEWS\|^compared\|rror" $(VIEWS_BUILD)/model_$$corner.log; \
 	  grep -q "^VIEWS PASS" $(VIEWS_BUILD)/model_$$corner.log || failed=1; \
+	done; \
+	exit $$failed
+
+# Signal nets across the middle macro row
+CROSSINGS_DATABASES = $(CHECKS_RESULTS)/3_place.odb $(CHECKS_RESULTS)/6_final.odb
+CROSSINGS_FLOORPLAN = $(FLOW_BUILD)/floorplan.json
+
+.PHONY: check-crossings
+
+check-crossings:
+	mkdir -p $(CHECKS_BUILD)/crossings
+	test -f $(CROSSINGS_FLOORPLAN)
+	failed=0; \
+	for database in $(CROSSINGS_DATABASES); do \
+	  name=$$(basename $$database .odb); \
+	  $(CHECKS_OPENROAD_PYTHON) scripts/crossings.py --database $$database --floorplan $(CROSSINGS_FLOORPLAN) \
+	    --report $(CHECKS_BUILD)/crossings/$$name.tsv > $(CHECKS_BUILD)/crossings/$$name.log 2>&1 || failed=1; \
+	  grep -v "^\[INFO\|^\[WARNING ORD-0039" $(CHECKS_BUILD)/crossings/$$name.log; \
+	  grep -q "^CROSSINGS PASS" $(CHECKS_BUILD)/crossings/$$name.log || failed=1; \
 	done; \
 	exit $$failed

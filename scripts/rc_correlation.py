@@ -119,6 +119,8 @@ def main():
     parser.add_argument("--spef", required=True)
     parser.add_argument("--layer-rc", help="the flow's wire RC script; default flow/layer_rc.tcl")
     parser.add_argument("--paths", type=int, default=200)
+    parser.add_argument("--estimate", choices=["global_routing", "placement"], required=True,
+                        help="the estimate of the flow's last repair before detailed routing")
     args = parser.parse_args()
     layer_rc = args.layer_rc or os.path.join(args.project, "flow", "layer_rc.tcl")
 
@@ -140,7 +142,7 @@ def main():
     print("read %s, cells and macros at slow, wires at the nominal RC of both sides" % args.database)
     print("estimate from %s" % layer_rc)
 
-    # Estimate as the flow makes it after global routing
+    # Estimate as the flow's last repair before detailed routing makes it
     os.environ["SIGNOFF_MODE"] = "func"
     os.environ.pop("CORNERS", None)
     tcl(design, "set ::clock_tree_built 1")
@@ -150,10 +152,11 @@ def main():
     for name in LAYERS:
         farad_per_metre = float(tcl(design, "est::layer_capacitance [[ord::get_db_tech] findLayer %s] [sta::cmd_scene]" % name))
         estimated[name] = farad_per_metre * 1e9
-    if tcl(design, "grt::have_routes") != "1":
+    if args.estimate == "global_routing" and tcl(design, "grt::have_routes") != "1":
         print("RC-CORRELATION FAIL: the database holds no global routes to estimate from")
         sys.exit(1)
-    tcl(design, "estimate_parasitics -global_routing")
+    tcl(design, "estimate_parasitics -%s" % args.estimate)
+    print("estimate: estimate_parasitics -%s" % args.estimate)
     tcl(design, PATH_PROCS)
     paths = tcl_rows(design, "worst_setup_paths %d" % args.paths)
     if len(paths) < args.paths:
