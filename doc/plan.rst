@@ -602,11 +602,21 @@ space above PYR_B) and a south side (band B1). A tree that spans both sides has
 to reach across the row through a channel, and its buffers, once moved off the
 macros, can land on the wrong side of the row from their registers. The tree is
 therefore grown per side. Before the tree is built, a clock gate whose registers
-lie on both sides gets a copy for the smaller side, with the same enable and test
-enable, and every gate is placed at the centre of its own registers. The
-ungated registers get one buffer per side on the clock port's net. The tree
-builder then grows a separate tree under each of these, and only the trunk to
-the south side and the macro taps cross the row.
+lie on both sides gets a copy for the smaller side, with the enable and test
+enable of that side of their channel pairs. Every gate is placed halfway between
+the centre of its registers and its enable driver, and electrical repair then
+sizes the enable nets that this lengthened. The ungated registers get one
+buffer per side on the clock port's net. The tree builder then grows a separate
+tree under each of these, and only the trunk to the north side and the macro
+taps cross the row.
+
+With the units spread over their bands, the mean insertion delay at the
+registers is 3.53 ns at slow, 2.19 ns at typical and 1.44 ns at fast (r12). The
+trunk from the clock pin to the north band's root takes about 1.1 ns, through
+six buffers and the west channel. Below it, the gated branches are the deepest:
+the statistics gate alone has about 1,100 registers across the band, seven
+levels of ``buf_8`` clusters of eight. The tree builder then pads the ungated
+branch with about 0.7 ns of delay buffers to match them.
 
 Every cluster holds at most eight sinks, since Liberty's fanout limit of 8 binds
 clock nets too, and the tree uses ``sg13g2_buf_8`` below a ``buf_16`` root. That
@@ -647,7 +657,13 @@ Test
 
 The block has full scan with eight chains of about equal length, stitched by the
 flow. ``scan_in[7:0]`` and ``scan_out[7:0]`` are on the south edge, and
-``scan_out`` is tied low in the RTL until the flow connects the chains.
+``scan_out`` is tied low in the RTL until the flow connects the chains. The
+flow orders the south band's flops first and the north band's after them and
+cuts the order into eight chains of 583 or 584 flops. Chain 0 holds the 419
+flops of band B1 and 164 of band B2, and the other seven lie in B2. A chain
+reaches B2 through a pair of channel buffers in the west channel, one pair for
+its way in and one for its way out, and the north flops take ``scan_en`` from
+the north side of its own pair.
 ``scan_en`` is also the test enable of every clock gate, so all registers shift
 in ``shift``. The wrappers hold every macro's MEN low while ``scan_en`` is high,
 so shifting never reads or writes a macro. A project script simulates a shift
@@ -728,6 +744,42 @@ north slot of the east column gives the evaluator room beside B2, and the free
 south slot of the west column gives the integral accumulator and the south pins
 room beside B1. At ``NUM_SCALES`` = 3 the PYR_A slot is free as well.
 
+One part of ``sk_egress`` is placed in band B2: the status words, the timestamp
+history (17 timestamps of 64 bits), the three low timestamp words and the
+integral sequence number, 98,000 um\ :sup:`2` in all. Their sources are the
+configuration counters, the mask unit's flag counts and the ingress header, all
+in B2, so only the assembled status word and its two strobes cross the row. In
+B1 the same registers would have pulled about 160 more signals across it.
+
+Placement by band
+~~~~~~~~~~~~~~~~~
+
+The placer keeps every unit in its band. The floorplan generator writes a table
+that matches the units by the hierarchical names of their registers and macros
+and gives each its band and the channel that its crossings take. On the
+floorplan database, ``flow/bands.py`` then gives every gate a unit:
+
+* A gate whose logic cone reaches registers, macros or ports of one band only
+  belongs to that band.
+* Any other gate takes the unit of most of its neighbours, and moves to the
+  other side when that takes more nets off the row than it puts on it.
+* A clock gate goes with most of its registers.
+
+One exclusive placement region, the core south of the join of the middle row's
+two halves, holds the data band's cells, and every other cell must stay north of
+it. Global placement honours the region in both of its passes. The region is
+removed once global placement is done, since repair and clock buffers join no
+group and would otherwise be pushed out of the data band.
+
+The placement density is the fill of band B2 after the usual 20% of growth from
+port buffers, repair and the tree, which spreads its units over the whole band,
+the free north-east slot included. In r12 that was 0.305 x 1.2, or 0.37. The
+placer ran in timing-driven mode with virtual repair only, and without its
+routability mode, which did not converge with the region (overflow between 0.56
+and 0.86 for 3,000 iterations at densities 0.37 and 0.45). Setup repair with
+the placement estimate follows global placement, so the placement's timing is
+close to what the later stages see.
+
 Channels and crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -735,18 +787,36 @@ A signal can cross the middle row only in a channel between two columns. The
 channels are at least 40 um wide and hold no cells. A 40 um channel has 83
 vertical tracks on each of Metal2 and Metal4 (0.48 um pitch), 166 in all.
 
-About 80 signals cross between the bands, at the two ends of the data flow:
+This plan first estimated about 80 signals between the bands. The placement by
+band of r12 has 147 functional crossings, 65 in the west channel and 82 in the
+east one, at the two ends of the data flow:
 
-* At the west end, in the channel beside the west column, P and its strobes go
-  to the integral accumulator, and the top three S2 bits go to and from ACC_INT.
-* At the east end, in the channel beside the east column, the mask read data
-  and the status words go to the egress, and the last clean mean updates come
-  back to the mask memory.
+* At the west end, P and its strobes go to the integral accumulator, the
+  channel and block address of the finished integral go to ACC_INT and the delay
+  buffer's write side, the top three S2 bits go to and from ACC_INT, and the
+  synchronized reset and ``scan_en`` go north.
+* At the east end, the mask unit's replacement value and flags go to the
+  egress, the delay buffer's read value comes back to the last clean mean
+  update, the egress frame slot addresses the mask read, and the status word
+  comes down to the east registers.
 
-The first floorplan mixed the paths and needed about 200 crossings in two 40 um
-channels of 333 tracks in all, which the router could not be expected to
-finish (finding R6). A global route with no overflow in the channels is the run
-that covers this.
+The estimate of 80 left out the addresses and strobes that go with each data
+word. The scan chains add 16 links (see Test). Both channels are 46 um wide,
+with 96 vertical tracks on each of Metal2 and Metal4, and global routing of r12
+had no overflow anywhere. The first floorplan mixed the paths and needed about
+200 crossings in two 40 um channels (finding R6).
+
+Every crossing net gets a pair of ``sg13g2_buf_4`` at the two mouths of its
+channel, one on each side of the channel's centre line. The pair is fixed while
+the placer pulls the net's cells towards it, and the wire between the two is
+held until global routing. So no wire is drawn over the macros by any estimate,
+and the router's detour through a channel is already in the placement. A
+project check (``make check-crossings``) lists every net with pins on both sides
+of the row, on the placed and on the final database. It fails when the pins on
+neither side of a net lie within half a channel of a channel, or when there are
+more than 160 functional crossings, twice this plan's first estimate. On the
+release 1.0 placement it found 150 nets outside both channels, up to 927 um of
+detour.
 
 Pins
 ~~~~

@@ -47,8 +47,11 @@ foreach inst [$block getInsts] {
 }
 
 # One clock gate a side
-# A gate with registers on both sides gets a copy on the smaller side, with the same enable,
-# test enable and clock, and each gate sits at the centre of its own registers.
+# A gate with registers on both sides gets a copy on the smaller side, with the same clock and
+# its own side's enable and test enable. A gate stands halfway between the centre of its
+# registers and its enable driver, when that driver is on the same side. At the centre alone,
+# the enable of the timestamp history's gate ran a millimetre and missed the gating check by
+# 0.2 ns at global route in r12.
 proc place_at_centre {inst sinks} {
   set sum_x 0
   set sum_y 0
@@ -57,8 +60,48 @@ proc place_at_centre {inst sinks} {
     incr sum_x $x
     incr sum_y $y
   }
-  $inst setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  set x [expr {$sum_x / [llength $sinks]}]
+  set y [expr {$sum_y / [llength $sinks]}]
+  set enable [$inst findITerm GATE]
+  if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
+    set driver [[$enable getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      lassign [$driver getAvgXY] found driver_x driver_y
+      if {($driver_y >= $::band_boundary) == ($y >= $::band_boundary)} {
+        set x [expr {($x + $driver_x) / 2}]
+        set y [expr {($y + $driver_y) / 2}]
+      }
+    }
+  }
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+}
+
+# A net that flow/bands.py carries across the middle row has a copy on the far side, named
+# after it with the side appended. A gate's copy takes its enables from its own side. Repair
+# may have put buffers behind the far copy, so the search walks back through them.
+proc side_net {net side} {
+  set other [expr {$side eq "north" ? "south" : "north"}]
+  set block [ord::get_db_block]
+  set start $net
+  for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
+    set name [$net getName]
+    set far [$block findNet ${name}_$side]
+    if {$far ne "NULL"} {
+      return $far
+    }
+    if {[string match *_$other $name]} {
+      set original [$block findNet [string range $name 0 end-[string length _$other]]]
+      if {$original ne "NULL"} {
+        return $original
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  utl::warn FLW 923 "net [$start getName] of a clock gate copied to the $side side has no copy there"
+  return $start
 }
 
 foreach gate $clock_gates {
@@ -79,9 +122,10 @@ foreach gate $clock_gates {
   if {![llength $moved]} continue
 
   set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$side]
-  foreach pin {GATE SCE CLK} {
-    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  foreach pin {GATE SCE} {
+    [$copy findITerm $pin] connect [side_net [[$gate findITerm $pin] getNet] $side]
   }
+  [$copy findITerm CLK] connect [[$gate findITerm CLK] getNet]
   set copy_net [odb::dbNet_create $block [$output getName]_$side]
   $copy_net setSigType CLOCK
   foreach iterm $moved {
@@ -126,3 +170,12 @@ foreach net $nets {
   }
 }
 global_connect
+
+# Enables of the moved clock gates
+# A gate at the centre of its registers can stand a millimetre from its enable driver: in r12
+# an o21ai_1 drove 244 fF with a 3.6 ns slew into the timestamp history's gate, and the setup
+# repair after the tree did not take that net on. Electrical repair here sizes and buffers
+# such nets before the tree is built.
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement

@@ -54,10 +54,18 @@ export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 
 # Placement
-# Cells fill about a quarter of the free core, so the target density sets how far logic spreads from the macro pins.
-export PLACE_DENSITY = 0.55
+# flow/bands.py derives the target density from the fill of the statistics band.
+-include $(FLOW_BUILD)/bands.mk
+# Timing-driven placement repairs virtually only. Buffers that it kept would join no band group,
+# and the placer could not move those inside the data band out of it (overflow stuck at 0.86).
+export GPL_KEEP_OVERFLOW = 0
+# In routability mode the placer did not converge with the band region (overflow 0.56 to 0.86
+# for 3,000 iterations at densities 0.37 and 0.45); without it, it converged in 413. The band
+# density leaves congestion low.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/pre_resize.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/post_resize.tcl
 # Extraction at the slow corner sees about 12% more capacitance than the placement and global-route
 # estimates, so slew and capacitance are repaired to 20% under Liberty's limits.
 export CAP_MARGIN = 20

@@ -64,10 +64,13 @@ foreach inst [$block getInsts] {
 utl::info FLW 910 "macro clock: registers' mean arrival [format %.3f $slow_mean] ns at slow and\
   [format %.3f $fast_mean] ns at fast, [llength $taps] taps"
 
-# Cost of a tap: the slow offset's error, a fast offset short of its minimum at three times
-# that, and the wire, a millimetre of which weighs as 0.2 ns. The delay from a tap to the macro
-# pin is the one measured through the present tap, with 0.1 ns a millimetre of tap distance
-# more or less (0.04 ns at fast).
+# Cost of a tap: the slow offset's error, a fast offset short of its minimum at three times that,
+# a slow lead beyond 1.19 ns (the window ends at 1.20) at ten times, and the wire, a millimetre
+# of which weighs as 0.2 ns. A fast lead is thus bought with slow lead up to the window's end.
+# The delay from a tap to the macro pin is the one measured through the present tap, with
+# 0.1 ns a millimetre of tap distance more or less (0.04 ns at fast).
+set ::fast_weight 3.0
+set ::macro_slow_room 0.03
 proc tap_distance {tap_inst pin_x pin_y} {
   lassign [[$tap_inst findITerm X] getAvgXY] found x y
   return [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -84,7 +87,8 @@ proc best_tap {taps pin_x pin_y delays distance targets} {
     set extra [expr {($tap_distance - $distance) / 1000.0}]
     set slow_error [expr {$slow_arrival + $slow_delay + 0.1 * $extra - $slow_target}]
     set fast_short [expr {max(0.0, $fast_arrival + $fast_delay + 0.04 * $extra - $fast_target)}]
-    set cost [expr {abs($slow_error) + 3.0 * $fast_short + $tap_distance / 5000.0}]
+    set slow_excess [expr {max(0.0, -$slow_error - $::macro_slow_room)}]
+    set cost [expr {abs($slow_error) + $::fast_weight * $fast_short + 10.0 * $slow_excess + $tap_distance / 5000.0}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best $tap_inst
@@ -131,13 +135,36 @@ proc macro_pin_name {iterm} {
   return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
-proc measured_cost {leads} {
+# The fast lead that a macro needs is measured too. Its DIN and BM pins take their data from
+# registers that can be clocked before the mean: in r12 the leads of 0.389 ns (PYR_B) and
+# 0.368 ns (MASK) at fast left DIN hold 0.02 ns short after routing, where the same pins had
+# +0.06 ns with the placement estimate. Each pass raises a macro's fast target by what its data
+# pins' worst hold slack lacks of 0.1 ns.
+set ::data_hold_goal 0.1
+proc data_pin_hold {inst_name} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"] {
+    if {![regexp {/[AB]_(DIN|BM)\[} [get_full_name $pin]]} continue
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc measured_cost {buffer leads} {
   lassign $leads slow_lead fast_lead
-  return [expr {abs($slow_lead - $::macro_slow_offset) + 3.0 * max(0.0, $::macro_fast_offset - $fast_lead)}]
+  set fast_offset [dict get $::macro_fast_offsets $buffer]
+  return [expr {abs($slow_lead - $::macro_slow_offset) + $::fast_weight * max(0.0, $fast_offset - $fast_lead)
+    + 10.0 * max(0.0, $slow_lead - $::macro_slow_offset - $::macro_slow_room)}]
 }
 
 set ::macro_slow_offset $macro_offset
-set ::macro_fast_offset $fast_offset
+set ::macro_fast_offsets [dict create]
+foreach item $macro_buffers {
+  dict set ::macro_fast_offsets [lindex $item 0] $fast_offset
+}
 set kept [dict create]
 for {set pass 0} {$pass <= 4} {incr pass} {
   estimate_parasitics -placement
@@ -148,13 +175,20 @@ for {set pass 0} {$pass <= 4} {incr pass} {
     set tap_output [get_pins [$tap_inst getName]/X]
     set leads [list [expr {$slow_mean - [get_property $pin arrival_max_rise]}] \
       [expr {$fast_mean - [get_property $pin arrival_min_rise]}]]
-    if {![dict exists $kept $buffer] || [measured_cost $leads] < [measured_cost [lindex [dict get $kept $buffer] 1]]} {
+    set hold [data_pin_hold [[$clock_pin getInst] getName]]
+    if {$hold < 1e8} {
+      dict set ::macro_fast_offsets $buffer [expr {max([dict get $::macro_fast_offsets $buffer],
+        [lindex $leads 1] + $::data_hold_goal - $hold)}]
+    }
+    if {![dict exists $kept $buffer]
+        || [measured_cost $buffer $leads] < [measured_cost $buffer [lindex [dict get $kept $buffer] 1]]} {
       dict set kept $buffer [list $tap_inst $leads]
     }
     if {$pass < 4} {
       set delays [list [expr {[get_property $pin arrival_max_rise] - [get_property $tap_output arrival_max_rise]}] \
         [expr {[get_property $pin arrival_min_rise] - [get_property $tap_output arrival_min_rise]}]]
-      set tap_inst [best_tap $taps $pin_x $pin_y $delays [tap_distance $tap_inst $pin_x $pin_y] $targets]
+      set macro_targets [list [lindex $targets 0] [expr {$fast_mean - [dict get $::macro_fast_offsets $buffer]}]]
+      set tap_inst [best_tap $taps $pin_x $pin_y $delays [tap_distance $tap_inst $pin_x $pin_y] $macro_targets]
     } else {
       set tap_inst [lindex [dict get $kept $buffer] 0]
     }
@@ -171,7 +205,47 @@ foreach item $macro_buffers {
   set pin [get_pins [macro_pin_name $clock_pin]]
   utl::info FLW 913 "macro clock [macro_pin_name $clock_pin]:\
     [format %.3f [expr {$slow_mean - [get_property $pin arrival_max_rise]}]] ns ahead of the registers at slow,\
-    [format %.3f [expr {$fast_mean - [get_property $pin arrival_min_rise]}]] ns at fast"
+    [format %.3f [expr {$fast_mean - [get_property $pin arrival_min_rise]}]] ns at fast\
+    (aimed at [format %.3f [dict get $::macro_fast_offsets $buffer]]), data pins' hold\
+    [format %.3f [data_pin_hold [[$clock_pin getInst] getName]]] ns"
+}
+
+# Later clock for the registers that write a macro
+# The taps cannot always lead a macro far enough at fast without passing 1.2 ns at slow. Where
+# a macro's data pins still have less than 0.15 ns of hold, the registers that drive them take
+# their clock through a buffer of their own, which delays them about 0.05 ns at fast. Their
+# outputs go only to the macro, whose write data has several nanoseconds of setup to spare,
+# and their inputs gain the same time.
+set skew_index 0
+for {set round 0} {$round < 5} {incr round} {
+  estimate_parasitics -placement
+  set short 0
+  foreach item $macro_buffers {
+    set macro [[lindex $item 1] getInst]
+    set hold [data_pin_hold [$macro getName]]
+    if {$hold >= 0.15} continue
+    incr short
+    set launchers [dict create]
+    foreach iterm [$macro getITerms] {
+      if {![regexp {^[AB]_(DIN|BM)\[} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set clock_pin [[$driver getInst] findITerm CLK]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+      dict lappend launchers [[$clock_pin getNet] getName] [get_pins [[$driver getInst] getName]/CLK]
+    }
+    dict for {net_name pins} $launchers {
+      set pins [lsort -unique $pins]
+      insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pins \
+        -buffer_name macro_data_clock_$skew_index -net_name macro_data_clock_net_$skew_index
+      # insert_buffer appends a number to the names given, so the new net is found from a pin
+      [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+      incr skew_index
+    }
+    utl::info FLW 914 "[$macro getName]: data pins' hold [format %.3f $hold] ns, writing registers of\
+      [dict size $launchers] clock nets delayed"
+  }
+  if {!$short} break
 }
 
 # Tree branches left without sinks

@@ -19,8 +19,32 @@ LOGIC_GAP = 3 * CHANNEL
 MARGIN_Y = 15.0
 
 # The statistics band (B2) holds ingress, S1 and S2, pyramid, evaluator, configuration and
-# mask logic; the data band (B1) only the integral, delay buffer and egress.
+# mask logic; the data band (B1) only the integral, delay buffer and the egress output side.
 STATISTICS_SHARE = 0.7
+
+# Units by band and by the channel that their nets take across the middle row, matched on
+# the hierarchical names of registers and macros in this order. The integral accumulator is
+# the part of sk_accumulate around ACC_INT.
+UNITS = [
+    (r"u_accumulate\.(u_acc_int\.|integral_|finished_integral)", "accumulate_integral", "south", "west"),
+    (r"u_accumulate\.", "accumulate", "north", "west"),
+    (r"u_ingress\.", "ingress", "north", "west"),
+    (r"u_gate_statistics\.", "ingress", "north", "west"),
+    (r"u_pyramid\.", "pyramid", "north", "east"),
+    (r"u_evaluator\.", "evaluator", "north", "east"),
+    (r"u_mask_unit\.", "mask", "north", "east"),
+    (r"u_config\.", "config", "north", "east"),
+    (r"u_egress\.(status\[|timestamp_|number\[|u_gate_timestamp)", "egress_status", "north", "east"),
+    (r"u_delay\.", "delay", "south", "east"),
+    (r"u_egress\.", "egress", "south", "east"),
+    (r"u_reset_sync\.", "reset", "south", "west"),
+    (r"(clk|rst_n|scan_|test_)", "south_pins", "south", "west"),
+]
+PORT_UNITS = [(r"west_", "ingress"), (r"east_", "egress"), (r"(clk$|rst_n$|scan_|test_)", "south_pins")]
+
+# Rows at each channel mouth for the buffers that carry nets across; the mouth reaches half a
+# channel beyond each side of it
+MOUTH_ROWS = 12
 
 # One row of keep-out along every pin edge leaves the macro pins to the router
 PIN_KEEPOUT_ROWS = 1
@@ -352,6 +376,37 @@ def main():
         "clock": {"edge": "bottom", "range": [clock_x, clock_x], "pins": ["clk"]},
     }
 
+    # Placement by band: the data band's units stay south of the seam in the middle row, the
+    # rest north of it, and nets between them cross in the channels
+    seam = min(p["box"][1] for p in placed.values() if p["row"] == "middle_upper")
+    middle = [p["box"] for p in placed.values() if p["row"] in ("middle_upper", "middle_lower")]
+    channels = {}
+    edge = core[0]
+    for left, right in sorted((b[0], b[2]) for b in middle) + [(core[2], core[2])]:
+        if left - edge >= CHANNEL - 1e-6:
+            channels["west" if not channels else "east"] = [edge, left]
+        edge = max(edge, right)
+    if sorted(channels) != ["east", "west"]:
+        fail("the middle row has %d channels, the plan two" % len(channels))
+    mouths = {}
+    depth = MOUTH_ROWS * row_height
+    for name, (left, right) in channels.items():
+        spans = [k["box"] for k in keepouts if k["kind"] == "channel" and k["box"][0] < right and k["box"][2] > left
+                 and any(k["box"][1] < b[3] and k["box"][3] > b[1] for b in middle)]
+        south_end = min(b[1] for b in spans)
+        north_end = max(b[3] for b in spans)
+        mouths[name + "_south"] = [left - CHANNEL / 2, south_end - depth, right + CHANNEL / 2, south_end]
+        mouths[name + "_north"] = [left - CHANNEL / 2, north_end, right + CHANNEL / 2, north_end + depth]
+    placement = {
+        "seam": seam,
+        "data_region": [core[0], core[1], core[2], seam],
+        "channels": channels,
+        "mouths": mouths,
+        "units": [{"pattern": p, "unit": u, "band": b, "channel": c} for p, u, b, c in UNITS],
+        "ports": [{"pattern": p, "unit": u} for p, u in PORT_UNITS],
+        "default_unit": "ingress",
+    }
+
     record = {
         "utilization": UTILIZATION,
         "aspect": ASPECT,
@@ -366,6 +421,7 @@ def main():
         "macros": {role: dict(macros[role], **placed[role]) for role in placed},
         "keepouts": keepouts,
         "pins": pin_regions,
+        "placement": placement,
     }
     write_outputs(args.output, record)
     print("floorplan: %s, core %.1f x %.1f um, cells %.0f um2, macros %.0f um2, utilization %.2f%%"

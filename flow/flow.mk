@@ -45,10 +45,11 @@ FLOW_ORFS = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 STAGE_FILES_synth = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)) $(FLOW_ROOT)/constraints/sk_flagger.sdc \
   $(FLOW_BUILD)/cells.mk
 STAGE_TEXT_synth = NUM_SCALES=$(NUM_SCALES) NUM_CORES=$(NUM_CORES)
-STAGE_FILES_floorplan = $(addprefix $(FLOW_ROOT)/flow/,floorplan.py tracks.tcl fastroute.tcl scan_replace.tcl \
+STAGE_FILES_floorplan = $(addprefix $(FLOW_ROOT)/flow/,floorplan.py bands.py tracks.tcl fastroute.tcl scan_replace.tcl \
   pdn.tcl pdn_vias.tcl layer_rc.tcl)
 STAGE_TEXT_floorplan = $(FLOORPLAN_ARGS)
-STAGE_FILES_place = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl pre_resize.tcl report_placed.tcl save_images.tcl)
+STAGE_FILES_place = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl pre_resize.tcl post_resize.tcl report_placed.tcl \
+  save_images.tcl)
 STAGE_FILES_cts = $(addprefix $(FLOW_ROOT)/flow/,clock_bands.tcl cts.tcl report_stage.tcl)
 STAGE_FILES_grt = $(addprefix $(FLOW_ROOT)/flow/,global_route.tcl report_stage.tcl)
 STAGE_FILES_route =
@@ -91,11 +92,15 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs $(STAMPS)/synth.done
 	$(FLOW_PYTHON) $(FLOW_ROOT)/flow/floorplan.py --database $(FLOW_BUILD)/synth.odb \
 	  --output $(FLOW_BUILD) $(FLOORPLAN_ARGS)
 	$(FLOW_ORFS) do-floorplan
+	$(FLOW_PYTHON) $(FLOW_ROOT)/flow/bands.py --database $(FLOW_RESULTS)/2_floorplan.odb \
+	  --floorplan $(FLOW_BUILD)/floorplan.json --output $(FLOW_RESULTS)/2_floorplan.odb \
+	  --report $(FLOW_BUILD)/bands.txt --density $(FLOW_BUILD)/bands.mk
 	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_BUILD)/floorplan.odb
 	touch $@
 
 # Placement
 $(STAMPS)/place.done: $(STAMPS)/place.inputs $(STAMPS)/floorplan.done
+	grep -q "^export PLACE_DENSITY = " $(FLOW_BUILD)/bands.mk
 	$(FLOW_ORFS) do-place
 	cp $(FLOW_RESULTS)/3_place.odb $(PLACED_ODB)
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_placed.tcl RUN_LOG_NAME_STEM=placed_timing_func SIGNOFF_MODE=func

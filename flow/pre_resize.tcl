@@ -1,4 +1,17 @@
-# Before repair: port buffers at their pins, and shared tie cells
+# Before repair: band region off, port buffers at their pins, and shared tie cells
+
+# Band region off
+# Global placement has kept each band's units on their side of the middle row. Repair and
+# clock buffers join no group, so a region left in place would push them out of the data band.
+set block [ord::get_db_block]
+set region [$block findRegion band_data]
+if {$region eq "NULL"} {
+  utl::error FLW 932 "no band region in the placed database"
+}
+foreach group [$region getGroups] {
+  odb::dbGroup_destroy $group
+}
+odb::dbRegion_destroy $region
 
 # Port buffers at their ports
 # Global placement left the east output buffers beside their registers in the statistics band,
@@ -12,6 +25,7 @@ set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
 set moved 0
 
+set added 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -19,6 +33,27 @@ foreach bterm [$block getBTerms] {
   if {[llength $iterms] != 1} continue
   set buffer [[lindex $iterms 0] getInst]
   if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+
+  # A scan pin whose net runs straight to a channel buffer gets a port buffer of its own,
+  # since port buffering takes that channel buffer for one.
+  if {[$buffer isFixed]} {
+    set channel_buffer $buffer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] port_buffer_$added]
+    set port_net [odb::dbNet_create $block port_buffer_net_$added]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set load [$channel_buffer findITerm A]
+      $load disconnect
+      $load connect $port_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $port_net
+    } else {
+      $bterm disconnect
+      $bterm connect $port_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $port_net
+    }
+    incr added
+  }
 
   lassign [$bterm getFirstPinLocation] found pin_x pin_y
   set width [[$buffer getMaster] getWidth]
@@ -28,7 +63,20 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   incr moved
 }
-utl::info FLW 930 "port buffers: $moved moved to their pins"
+utl::info FLW 930 "port buffers: $moved moved to their pins, $added of them new"
+
+# Channel buffers free
+# The buffers at the channel mouths were fixed while the placer pulled their nets' cells
+# towards them. From here on, repair may size them, so legalization must be able to move them
+# and their neighbours.
+set released 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+utl::info FLW 933 "channel buffers: $released released"
 
 # Tie cells shared
 # The floorplan gives every tied pin a tie cell of its own, 2,490 of them (18,000 um2) for the

@@ -60,41 +60,86 @@ if {$flop_count < $chain_count} {
   utl::error FLW 901 "scan: $flop_count scan flops for $chain_count chains"
 }
 
-# Eight vertical strips of equal length, each chain going north on its west half and back south
-# on its east half, so that both ends lie near the south edge with the scan pins.
-set units [lsort -integer -index 0 $units]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set chains {}
-set start 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set target [expr {($chain + 1) * $flop_count / $chain_count}]
-  set strip {}
-  set taken [expr {$chain * $flop_count / $chain_count}]
-  while {$start < [llength $units] && ($taken < $target || $chain == $chain_count - 1)} {
-    set unit [lindex $units $start]
-    lappend strip $unit
-    incr taken [llength [lindex $unit 2]]
-    incr start
+# Chains by band
+# The south band's flops come first and the north band's after them, cut into chains of equal
+# length; a chain that holds flops of both bands crosses the middle row once each way, through
+# its scan pins' pair of channel buffers.
+set region [$block findRegion band_data]
+if {$region eq "NULL"} {
+  utl::error FLW 904 "scan: no band region in the database"
+}
+set seam [[lindex [$region getBoundaries] 0] yMax]
+set band_units [dict create south {} north {}]
+foreach unit $units {
+  lassign $unit x y members
+  dict lappend band_units [expr {$y >= $seam ? "north" : "south"}] $unit
+}
+set sequence {}
+foreach band {south north} {
+  foreach unit [lsort -integer -index 0 [dict get $band_units $band]] {
+    lappend sequence [list $band {*}$unit]
   }
+}
+
+# Within a band, a chain's flops form a vertical strip, taken north on its west half and
+# back south on its east half.
+proc strip_order {strip} {
+  set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
   set middle [lindex [lindex $strip [expr {[llength $strip] / 2}]] 0]
-  set north {}
-  set south {}
+  set up {}
+  set down {}
   foreach unit $strip {
     lassign $unit x y members
-    set band [expr {$y / $row_height}]
-    set sweep [expr {$band % 2 ? -$x : $x}]
+    set row [expr {$y / $row_height}]
+    set sweep [expr {$row % 2 ? -$x : $x}]
     if {$x < $middle} {
-      lappend north [list $band $sweep $members]
+      lappend up [list $row $sweep $members]
     } else {
-      lappend south [list [expr {-$band}] $sweep $members]
+      lappend down [list [expr {-$row}] $sweep $members]
     }
   }
   set order {}
-  foreach unit [concat [lsort -index 0 -integer [lsort -index 1 -integer $north]] \
-                       [lsort -index 0 -integer [lsort -index 1 -integer $south]]] {
+  foreach unit [concat [lsort -index 0 -integer [lsort -index 1 -integer $up]] \
+                       [lsort -index 0 -integer [lsort -index 1 -integer $down]]] {
     lappend order {*}[lindex $unit 2]
   }
-  lappend chains $order
+  return $order
+}
+
+set chains {}
+set start 0
+set taken 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set target [expr {($chain + 1) * $flop_count / $chain_count}]
+  set strips [dict create south {} north {}]
+  while {$start < [llength $sequence] && ($taken < $target || $chain == $chain_count - 1)} {
+    set unit [lindex $sequence $start]
+    dict lappend strips [lindex $unit 0] [lrange $unit 1 end]
+    incr taken [llength [lindex $unit 3]]
+    incr start
+  }
+  set parts {}
+  foreach band {south north} {
+    if {[llength [dict get $strips $band]]} {
+      lappend parts $band [strip_order [dict get $strips $band]]
+    }
+  }
+  lappend chains $parts
+}
+set band_flops [dict create south 0 north 0]
+foreach parts $chains {
+  foreach {band order} $parts {
+    dict incr band_flops $band [llength $order]
+  }
+}
+utl::info FLW 905 "scan: [dict get $band_flops south] flops south and [dict get $band_flops north] north\
+  of the middle row"
+
+# Scan enable of the north band
+# flow/bands.py carries scan_en across the west channel; the north registers take its far net.
+set north_scan_enable [$block findNet scan_en_north]
+if {$north_scan_enable eq "NULL"} {
+  utl::error FLW 906 "scan: no net scan_en_north from the band crossings"
 }
 
 # Stitch
@@ -108,19 +153,38 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $input_port connect [odb::dbNet_create $block "scan_in\[$chain\]"]
   }
   set previous [$input_port getNet]
-  set order [lindex $chains $chain]
+  set parts [lindex $chains $chain]
+  set pair_in [list [$block findInst scan_in_${chain}_south] [$block findInst scan_in_${chain}_north]]
+  set pair_out [list [$block findInst scan_out_${chain}_north] [$block findInst scan_out_${chain}_south]]
+  if {"NULL" in [concat $pair_in $pair_out]} {
+    utl::error FLW 907 "scan: no channel buffers for chain $chain"
+  }
 
   # A chain may not end on a flop that already drives a port
-  while {[llength [[data_net [lindex $order end] scan_chain_${chain}_end] getBTerms]]} {
-    set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+  set last_order [lindex $parts end]
+  while {[llength [[data_net [lindex $last_order end] scan_chain_${chain}_end] getBTerms]]} {
+    set last_order [linsert [lrange $last_order 0 end-1] 0 [lindex $last_order end]]
   }
+  lset parts end $last_order
 
   set index 0
-  foreach inst $order {
-    connect_pin [$inst findITerm SCE] $scan_enable
-    connect_pin [$inst findITerm SCD] $previous
-    set previous [data_net $inst scan_chain_${chain}_[incr index]]
+  set flops 0
+  foreach {band order} $parts {
+    if {$band eq "north"} {
+      set placeholder [[[lindex $pair_in 0] findITerm A] getNet]
+      connect_pin [[lindex $pair_in 0] findITerm A] $previous
+      odb::dbNet_destroy $placeholder
+      set previous [[[lindex $pair_in 1] findITerm X] getNet]
+    }
+    set chain_enable [expr {$band eq "north" ? $north_scan_enable : $scan_enable}]
+    foreach inst $order {
+      connect_pin [$inst findITerm SCE] $chain_enable
+      connect_pin [$inst findITerm SCD] $previous
+      set previous [data_net $inst scan_chain_${chain}_[incr index]]
+    }
+    incr flops [llength $order]
   }
+  set crosses [expr {[lindex $parts end-1] eq "north"}]
 
   # The RTL ties scan_out low; that tie goes.
   set tied [$output_port getNet]
@@ -136,6 +200,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbNet_destroy $tied
     }
   }
+  if {$crosses} {
+    set placeholder [[[lindex $pair_out 0] findITerm A] getNet]
+    connect_pin [[lindex $pair_out 0] findITerm A] $previous
+    odb::dbNet_destroy $placeholder
+    set previous [[[lindex $pair_out 1] findITerm X] getNet]
+  }
   $output_port connect $previous
-  utl::info FLW 903 "scan chain $chain: [llength $order] flops"
+
+  # A chain that stays south of the middle row needs no channel buffers
+  if {!$crosses} {
+    foreach inst [concat $pair_in $pair_out] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        $net setDoNotTouch 0
+        $iterm disconnect
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+      odb::dbInst_destroy $inst
+    }
+  }
+  utl::info FLW 903 "scan chain $chain: $flops flops, [join [lmap {band order} $parts {format "%d %s" [llength $order] $band}] {, }]"
 }
