@@ -14,6 +14,7 @@ from openroad import Design, Tech
 # channel carries it across, so that no wire before routing is drawn over the macros. The
 # wire between the two is held as it is, which also keeps repair from removing them.
 CROSSING_BUFFER = "sg13g2_buf_4"
+DIODE = "sg13g2_antennanp"
 # Nets with more pins than this are global controls; they take no part in the labelling
 GLOBAL_FANOUT = 64
 # Mouth buffers stand one buffer width apart, which leaves the router room for their pins
@@ -332,6 +333,21 @@ def main():
         found.sort()
         slots[mouth] = {west: list(reversed([slot[:5] for slot in found if slot[5] == west])) for west in (True, False)}
 
+    # The wire through a channel ends at the far buffer's input on Metal2 and is long enough to
+    # break the antenna rule there (channel_60 in r13: a ratio of 312 against 200, which repair
+    # after routing did not mend). A diode stands beside every far buffer, in its slot's gap.
+    diode_master = block.getDataBase().findMaster(DIODE)
+
+    def add_diode(buffer, net, name):
+        diode = odb.dbInst_create(block, diode_master, name)
+        diode.findITerm("A").connect(net)
+        x, y = buffer.getLocation()
+        diode.setOrient(buffer.getOrient())
+        diode.setLocation(x + buffer.getMaster().getWidth(), y)
+        diode.setPlacementStatus("FIRM")
+        if buffer.getGroup() is not None:
+            group.addInst(diode)
+
     # The two buffers of a pair stand on opposite sides of the channel's centre line, so that
     # the straight wire between them runs inside the channel.
     def take_slot(mouth, west):
@@ -358,6 +374,7 @@ def main():
             inst.setPlacementStatus("FIRM")
             if side == "south":
                 group.addInst(inst)
+        add_diode(far, through, "channel_%d_diode" % index)
         through.setDoNotTouch(True)
     # Scan ports
     # Scan chains are stitched after the first placement, each inside one band. A chain in the
@@ -374,7 +391,8 @@ def main():
         through = odb.dbNet_create(block, stem + "_channel")
         for side in (first, second):
             inst = odb.dbInst_create(block, buffer_master, "%s_%s" % (stem, side))
-            outer = odb.dbNet_create(block, "%s_%s" % (stem, side))
+            # A net may not share its name with an instance in the Verilog netlist
+            outer = odb.dbNet_create(block, "%s_%s_net" % (stem, side))
             if side == first:
                 inst.findITerm("A").connect(outer)
                 inst.findITerm("X").connect(through)
@@ -387,6 +405,8 @@ def main():
             inst.setPlacementStatus("FIRM")
             if side == "south":
                 group.addInst(inst)
+            if side == second:
+                add_diode(inst, through, "%s_diode" % stem)
         through.setDoNotTouch(True)
         scan_pairs += 1
 

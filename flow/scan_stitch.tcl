@@ -208,9 +208,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   $output_port connect $previous
 
-  # A chain that stays south of the middle row needs no channel buffers
+  # A chain that stays south of the middle row needs no channel buffers or diodes
   if {!$crosses} {
-    foreach inst [concat $pair_in $pair_out] {
+    set diodes [lmap name [list scan_in_${chain}_diode scan_out_${chain}_diode] {$block findInst $name}]
+    foreach inst [concat $diodes $pair_in $pair_out] {
+      if {$inst eq "NULL"} continue
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
