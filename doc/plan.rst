@@ -565,6 +565,17 @@ Left for logic and wire, after 5% derate    6.36
 DIN, BM and ADDR have negative setup and 0.4 ns more. So over 6 ns remain for
 the paths into the macros.
 
+The offset is measured against the mean clock arrival of the registers, but a
+macro's DIN and BM hold is against the registers that write it, which can be
+clocked before the mean. With the units spread over their bands (r12d), PYR_B
+missed DIN hold by 0.021 ns at fast after routing with 0.389 ns of offset. The
+tree stage therefore measures each macro's data-pin hold while it picks the
+macro's tap and raises that macro's fast offset by what the hold lacks of
+0.1 ns. Where the taps cannot give that without passing 1.2 ns at slow, the
+registers that write the macro take their clock through a ``buf_2`` of their
+own, which delays them about 0.04 ns at fast, once or more. Their only loads are the macro's
+write pins, which have several nanoseconds of setup to spare.
+
 Read path, setup, from a 512-word macro to its capture register at the slow
 corner:
 
@@ -611,12 +622,12 @@ tree under each of these, and only the trunk to the north side and the macro
 taps cross the row.
 
 With the units spread over their bands, the mean insertion delay at the
-registers is 3.53 ns at slow, 2.19 ns at typical and 1.44 ns at fast (r12). The
-trunk from the clock pin to the north band's root takes about 1.1 ns, through
-six buffers and the west channel. Below it, the gated branches are the deepest:
-the statistics gate alone has about 1,100 registers across the band, seven
-levels of ``buf_8`` clusters of eight. The tree builder then pads the ungated
-branch with about 0.7 ns of delay buffers to match them.
+registers is 3.53 ns at slow, 2.19 ns at typical and 1.44 ns at fast (r12d). The
+trunk from the clock pin to the north band's root takes 1.13 ns at slow, through
+seven buffers and the west channel. Below it, the gated branches are the
+deepest: the statistics gate alone has about 1,100 registers across the band,
+under eight levels of ``buf_8`` clusters of eight. The tree builder then pads
+the ungated branch with 0.65 ns of delay buffers to match them.
 
 Every cluster holds at most eight sinks, since Liberty's fanout limit of 8 binds
 clock nets too, and the tree uses ``sg13g2_buf_8`` below a ``buf_16`` root. That
@@ -817,6 +828,31 @@ neither side of a net lie within half a channel of a channel, or when there are
 more than 160 functional crossings, twice this plan's first estimate. On the
 release 1.0 placement it found 150 nets outside both channels, up to 927 um of
 detour.
+
+Estimates by stage
+~~~~~~~~~~~~~~~~~~
+
+Each stage repairs timing with one estimate of the wires:
+
+=====================  =================================================  ==============
+Stage                  Wire estimate                                      Clocks
+=====================  =================================================  ==============
+Placement              Steiner trees of the pins, per-layer RC            ideal
+Clock tree             Steiner trees of the pins, per-layer RC            propagated
+Global route           global routes                                      propagated
+ECO                    extraction with the kit's OpenRCX rules            propagated
+=====================  =================================================  ==============
+
+The per-layer RC of both estimates comes from the kit's OpenRCX rules
+(``flow/layer_rc.tcl``), with a neighbour on each side for half the length.
+The global-route estimate joins every pin to the centre of its 7.2 um routing
+cell, which adds about 3.6 um a pin (run r6). The placement estimate was the
+candidate to replace it after global routing, with global routing only giving
+guides and congestion, if it held within 5% on all 200 worst paths. On the
+routed database of r12d it did not (mean +3.74%, 81 paths over 5%), although it
+was closer than the global-route estimate (mean +9.24%, 194 over 5%). So the
+flow keeps the global-route estimate after global routing, and the correlation
+check measures that one.
 
 Pins
 ~~~~

@@ -213,9 +213,10 @@ foreach item $macro_buffers {
 # Later clock for the registers that write a macro
 # The taps cannot always lead a macro far enough at fast without passing 1.2 ns at slow. Where
 # a macro's data pins still have less than 0.15 ns of hold, the registers that drive them take
-# their clock through a buffer of their own, which delays them about 0.05 ns at fast. Their
+# their clock through a buffer of their own, which delays them about 0.04 ns at fast. Their
 # outputs go only to the macro, whose write data has several nanoseconds of setup to spare,
-# and their inputs gain the same time.
+# and their inputs gain the same time. A buf_1 there left eight clock pins at 173 ps of slew
+# at typical (r13), over the 150 ps limit, so the buffer is a buf_2.
 set skew_index 0
 for {set round 0} {$round < 5} {incr round} {
   estimate_parasitics -placement
@@ -236,7 +237,7 @@ for {set round 0} {$round < 5} {incr round} {
     }
     dict for {net_name pins} $launchers {
       set pins [lsort -unique $pins]
-      insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pins \
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
         -buffer_name macro_data_clock_$skew_index -net_name macro_data_clock_net_$skew_index
       # insert_buffer appends a number to the names given, so the new net is found from a pin
       [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
