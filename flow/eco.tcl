@@ -224,6 +224,21 @@ report_check_types -max_capacitance -violators
 set capacitance_report [utl::teeStringEnd]
 set capacitance_pins [lsort -unique [regexp -all -inline -line {^\S+(?=\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\))} \
   $capacitance_report]]
+
+# Slew that repair leaves
+# repair_design left an a221oi_1 driving 488 um of routed wire at 2.60 ns of slew against
+# 2.51 (r14), so a slew miss takes the same remedy as a capacitance miss, at its net's driver.
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::teeStringEnd]
+foreach pin_name [lsort -unique [regexp -all -inline -line {^\S+(?=\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\))} \
+    $slew_report]] {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    lappend capacitance_pins [get_full_name $driver]
+  }
+}
 set capacitance_index 0
 # Sign-off scales the extracted capacitance a little more than the kit's rule files give, so
 # a macro output, whose Liberty limit is only 64 fF, is buffered from 58 fF on.
@@ -436,6 +451,68 @@ while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT
   incr antenna_rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/${eco_step}_antennas.log
+
+# Antenna misses at macro inputs
+# A diode must stand next to the pin that it protects, and the row of keep-out along a macro's
+# pin edge leaves no site there: in r14 a write-data net kept a ratio of 210.88 (limit 200) at
+# u_delay.u_dly2.u_macro/A_DIN[34] through three rounds. Such a macro pin takes its net from a
+# buffer of its own just beyond the keep-out, so the wire into the macro is short. The buffer
+# only delays the write data, whose hold it helps and whose setup has nanoseconds to spare.
+set antenna_report [open $::env(REPORTS_DIR)/${eco_step}_antennas.log]
+set macro_antenna_pins {}
+while {[gets $antenna_report line] >= 0} {
+  if {[regexp {^\s*Pin:\s+(\S+)/(\S+) \(} $line -> inst_name pin_name]} {
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      lappend macro_antenna_pins [$inst findITerm $pin_name]
+    }
+  }
+}
+close $antenna_report
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set antenna_index 0
+if {[llength $macro_antenna_pins]} {
+  global_route -start_incremental
+}
+foreach iterm [lsort -unique $macro_antenna_pins] {
+  set net [$iterm getNet]
+  set macro [$iterm getInst]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_antenna_$antenna_index]
+  set buffered_net [odb::dbNet_create $block eco_antenna_net_$antenna_index]
+  $iterm disconnect
+  $iterm connect $buffered_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered_net
+  lassign [$iterm getAvgXY] found x y
+  set box [$macro getBBox]
+  set y [expr {[$macro getOrient] eq "MX" ? [$box yMax] + $row_height : [$box yMin] - 3 * $row_height}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach wired [list $net $buffered_net] {
+    if {[$wired getWire] ne "NULL"} {
+      odb::dbWire_destroy [$wired getWire]
+    }
+  }
+  utl::info FLW 972 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]: antenna, buffered"
+  incr antenna_index
+}
+if {$antenna_index} {
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_antenna_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+  remove_fillers
+  log_cmd detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  route_detailed
+  check_antennas -report_file $::env(REPORTS_DIR)/${eco_step}_antennas.log
+}
 if {![design_is_routed]} {
   utl::error FLW 964 "unrouted nets after the ECO"
 }
