@@ -265,39 +265,41 @@ foreach pin_name $capacitance_pins {
     utl::error FLW 966 "capacitance miss at $pin_name, which is not an instance pin"
   }
   set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
-    set net [$iterm getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_output_$capacitance_index]
-    set buffered_net [odb::dbNet_create $block eco_output_net_$capacitance_index]
-    foreach load [$net getITerms] {
-      if {$load eq $iterm} continue
-      $load disconnect
-      $load connect $buffered_net
+  set master_name [[$inst getMaster] getName]
+  set stronger {}
+  if {![[$inst getMaster] isBlock] && [regexp {^(.*)_(\d+)$} $master_name -> family strength]} {
+    foreach size {2 4 8 16} {
+      if {$size > $strength && [[ord::get_db] findMaster ${family}_$size] ne "NULL"} {
+        set stronger [[ord::get_db] findMaster ${family}_$size]
+        break
+      }
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $buffered_net
-    $buffer setLocation {*}[lrange [$iterm getAvgXY] 1 2]
-    $buffer setPlacementStatus PLACED
-    utl::info FLW 967 "$pin_name: buffered"
-    incr capacitance_index
+  }
+  if {$stronger ne {}} {
+    $inst swapMaster $stronger
+    utl::info FLW 970 "$pin_name: $master_name to [$stronger getName]"
     continue
   }
-  set master_name [[$inst getMaster] getName]
-  if {![regexp {^(.*)_(\d+)$} $master_name -> family strength]} {
-    utl::error FLW 968 "capacitance miss at $pin_name on $master_name, which has no drive strengths"
+
+  # A macro output, or a cell with no stronger size (a221oi_1 in r14), gets a buffer at its pin
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_output_$capacitance_index]
+  set buffered_net [odb::dbNet_create $block eco_output_net_$capacitance_index]
+  foreach load [$net getITerms] {
+    if {$load eq $iterm} continue
+    $load disconnect
+    $load connect $buffered_net
   }
-  set stronger {}
-  foreach size {2 4 8 16} {
-    if {$size > $strength && [[ord::get_db] findMaster ${family}_$size] ne "NULL"} {
-      set stronger [[ord::get_db] findMaster ${family}_$size]
-      break
-    }
+  foreach port [$net getBTerms] {
+    $port disconnect
+    $port connect $buffered_net
   }
-  if {$stronger eq {}} {
-    utl::error FLW 969 "capacitance miss at $pin_name on $master_name, the strongest of its family"
-  }
-  $inst swapMaster $stronger
-  utl::info FLW 970 "$pin_name: $master_name to [$stronger getName]"
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered_net
+  $buffer setLocation {*}[lrange [$iterm getAvgXY] 1 2]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 967 "$pin_name: buffered"
+  incr capacitance_index
 }
 
 # Setup
