@@ -202,8 +202,10 @@ def scan_link(net, depth=0):
     for iterm in net.getITerms():
         if not iterm.isInputSignal():
             continue
-        loads += 1
         inst = iterm.getInst()
+        if inst.getMaster().getType() in PHYSICAL_TYPES:
+            continue
+        loads += 1
         if iterm.getMTerm().getName() == "SCD":
             continue
         if not inst.getMaster().getName().startswith("sg13g2_buf_"):
