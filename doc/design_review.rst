@@ -169,3 +169,82 @@ flagger*. One finding of one search never arrived and is not recorded.
      - Writes in frames 0 to 2 take effect at the end of frame 3 of that span,
        and writes from frame 3 on at the end of frame 3 of the next span.
      - Configuration run.
+
+Changes to the plan after the freeze
+------------------------------------
+
+Release 1.1 changes the plan's floorplan in one point. The status words of
+``sk_egress`` (the 16 status registers, the timestamp history, the low timestamp
+words and the integral number) are placed in band B2 beside their sources, not
+in band B1 with the rest of the egress, so that only the assembled status word
+and its strobes cross the middle row. The placement by band that carries this
+out is described in the plan's sections on bands, channels, the clock tree and
+test. One review of the change, with the requirements, the plan and the change
+in hand, reported the findings B1 to B8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The copy of a clock gate for the smaller side called a procedure that
+       the script no longer defined, so the tree stage stopped. A lookup of
+       the far net by name alone would also fail once repair puts buffers
+       behind it.
+     - serious
+     - The procedure is restored and walks back through buffers to the pair.
+     - Tree stage of r12e and r13.
+   * - B2
+     - The crossing check failed on the change's own placement: 175 crossings
+       against a limit of 160.
+     - serious
+     - Gates are labelled by their logic cone first (147 functional crossings),
+       and the 16 scan links are counted apart from the plan's functional
+       figure. The limit stays at twice the plan's first estimate.
+     - ``make check-crossings`` on r12d and r13.
+   * - B3
+     - At ``NUM_SCALES`` = 3 the floorplan generator falls back to rows of
+       mixed widths, and the placement by band then stops, since it is written
+       for the three columns.
+     - serious
+     - Open. The block is built at five scales only; the limitation is listed
+       in the README.
+     - None.
+   * - B4
+     - The integral adder's carry chain crossed the row five times, costing
+       about 1.8 ns on a path to ``integral_write[17]``.
+     - minor
+     - Labelling by logic cone, so only P and its strobes cross on the
+       integral path.
+     - Bands report and placement timing of r12d.
+   * - B5
+     - The crossing check passed a net whose pins merely spanned a channel: a
+       south flop's scan enable tied to the north copy of ``scan_en`` passed.
+     - minor
+     - A net now crosses in a channel only when the pins on one side lie within
+       half a channel of it. The seeded database fails.
+     - ``make check-crossings``, and the seeded database of the review.
+   * - B6
+     - The plan still said about 80 crossings, the egress wholly in B1, gates
+       at the centre of their registers, and nothing of the chains by band.
+     - serious
+     - The plan's sections are updated, and this table records the change.
+     - This review.
+   * - B7
+     - Seven scan input pins drove their channel buffer 360 to 390 um away,
+       with no port buffer at the pin.
+     - minor
+     - A port buffer is added at every pin whose net runs straight to a
+       channel buffer.
+     - Placement of r12d (55 port buffers at their pins, 7 of them new).
+   * - B8
+     - Without the band density file the placement would run silently at the
+       platform's density of 0.65.
+     - minor
+     - The placement stage stops unless the file gives the density.
+     - ``make place``.

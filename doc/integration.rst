@@ -10,6 +10,15 @@ chains and one supply pair, and it is built flat on IHP SG13G2 at 115.5 MHz
 in *Interface of the spectral kurtosis RFI flagger*. These notes give what the
 chip needs to place, connect, power, clock, time and test the block.
 
+These notes were written for release 1.0 (run r11). Release 1.1 (run r15) keeps
+the outline, the pin constraints, the supply pins and the constraints of both
+modes, and it places the units by band, which changes the placement, the clock
+tree and with them the clock arrivals, the power and the timing views. Its
+sign-off figures are in the record of r15 and in ``runs/signoff.csv``. The
+figures below that follow from placement and clock (clock arrivals, power, IR
+drop, the views' timing) are r11's and have not been measured again for
+release 1.1.
+
 Every figure below comes from run r11, the release run. It built the block from
 a clean checkout with ``make signoff RECORD=1``: the whole flow to GDS, with the
 ECO stage on the routed database, then the hand-off views, the sign-off command

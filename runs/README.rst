@@ -23,12 +23,16 @@ r8    5           sign-off           -0.267      -0.669   +0.009      0         
 r9e   5           sign-off           +0.222      0        +0.020      0         0      25,286      500,120
 r10   5           sign-off, part     met         0        met         0         -      -           -
 r11   5           sign-off, release  +0.225      0        +0.019      0         0      25,288      500,148
+r12   5           route, ECO         +0.182      0        -0.036      0         -      -           -
+r13   5           sign-off, failed   met         0        met         0         0      -           -
+r14   5           sign-off, failed   met         0        met         0         -      -           -
+r15   5           sign-off, release  +0.646      0        +0.034      0         0      26,694      516,380
 ====  ==========  =================  ==========  =======  ==========  ========  =====  ==========  ===========
 
 Rows r4, r5 and r7 on give sign-off's extracted figures (WNS and hold are the worst
 over the corners; DRC counts markers of the KLayout deck). Their stage-by-stage
-figures are in their records. ``runs/signoff.csv`` holds the figures of run r11, the release run, recorded by
-``make signoff RECORD=1``, and ``runs/stage_margins.csv`` its stage margins.
+figures are in their records. ``runs/signoff.csv`` holds the figures of run r15, the release run of release 1.1, recorded by
+``make signoff RECORD=1``, and ``runs/stage_margins.csv`` the stage margins of r11 and r15.
 
 Flow correlation and stage margins of every run that reached routing, from
 ``make check-rc-correlation`` and ``make check-stage-margins`` on its databases.
@@ -47,7 +51,15 @@ r7    2.9%         +7.51%, +13.93%, 142              +1.385      +1.484      +0.
 r8    4.0%         +5.25%, +13.69%, 124              +1.703      +1.690      +0.701
 r9e   3.4%         +5.10%, +13.69%, 129              +1.214      +1.201      +0.211
 r11   3.4%         +5.11%, +13.69%, 129              +1.211      +1.198      +0.209
+r12d  4.6%         +9.24%, +14.58%, 194              -           -           -
+r15   5.3%         +10.15%, +15.99%, 195             -0.334      -0.289      -0.431
 ====  ===========  ================================  ==========  ==========  ============
+
+Row r12 gives the global-route stage of r12d and its routed database before the ECO,
+where the ECO stage stopped (record of r12); r12d's margins were not measured, as it
+was not signed off. Runs r13 and r14 failed sign-off on faults of the new channel
+buffers and of the ECO stage (record of r15). From r12 on, the units are placed by
+band, and the stage WNS lie below sign-off's instead of above it.
 
 The r4 margins were measured against the check's own extraction, not sign-off's
 report. The records of r6 (``r6_rc_correlation.rst``) and of r8 and r9 give the
