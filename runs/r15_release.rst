@@ -164,3 +164,20 @@ and MASK, which are clocked late on purpose for the macros' data hold. The tree 
 hold cells grew with that spread and with the units' spread over their bands.
 
 .. image:: r15_routed_clock_tree.png
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/sk_flagger.toml --release`` on the same build, after r15 had
+written ``runs/signoff.csv``, compared the record and passed in 8.4 minutes:
+
+.. code-block:: text
+
+   PASS  ir           drop/VSS 0.079667 % (at most 3), 0.956 mV; drop/VDD 0.078167 %, 0.938 mV
+   PASS  coverage     lines 99.884 %, branches 99.286 %
+   PASS  mutants      all 86.667 % (26 of 30), control 85 % (17 of 20)
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS sk_flagger: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release bars do not read the project's own checks, so the path-delay correlation
+stands open.

@@ -2,40 +2,51 @@
 
 `sk_flagger` is the RFI flagger of the pulsar and transient search back-end, between the channelizer (west) and the dedispersion engine (east). It takes one complex 8+8-bit sample per cycle in 528-slot frames, integrates the power of each of 512 channels over four frames, and tests spectral kurtosis over 16-frame blocks at five scales (1x1, 1x4, 2x2, 4x4 and 4x16 blocks by channels). Integrals covered by a flagged group are replaced by the channel's last clean mean, and every integral leaves exactly 64 frames plus 8 cycles after its last sample. The block is built flat on IHP SG13G2 at 115.5 MHz with ten SRAM macros.
 
-![Routed layout, run r11](doc/images/routed_small.png)
+![Routed layout, run r15](doc/images/routed_small.png)
 
-Release 1.0 is commit `4084e98`, built and checked by run r11 (`make signoff RECORD=1` from a clean checkout). **The sign-off command passes on it** (`SIGNOFF PASS sk_flagger: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`), and six of the project's eight own checks pass. **The design is not signed off**, because two targets of the specification that the project's own checks measure are still missed: the flow's estimated path delay correlates with extraction only to +5.11% on average (limit 5%), and the stage WNS after placement, clock tree and global route is more optimistic than sign-off's. Both are listed with their figures, causes and the attempts made in `signoff/pending`. The RTL is frozen (see below).
+Release 1.1 is commit `8374c02`, built and checked by run r15 (`make signoff RECORD=1` from a clean checkout). It places every unit in its band, carries the nets between the bands through buffer pairs in the two channels of the middle macro row, and stitches the scan chains band by band. **The sign-off command passes on it** (`SIGNOFF PASS sk_flagger: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`), and eight of the project's ten own checks passed in the run. The crossing check failed on a fault of its own (it took the new channel diodes for functional loads); corrected in the next commit and run again on r15's databases, it passes. **The design is not signed off**, because one target of the specification that the project's own checks measure is still missed: the flow's estimated path delay correlates with extraction only to +10.15% on average (limit 5%). It is listed with its figures, cause and the attempts made in `signoff/pending`. The stage margins, open in release 1.0, are met. The RTL is frozen (see below).
 
 ## Targets and results
 
-All figures are from run r11 at commit `4084e98` unless the row names another run; the records are in `runs/`.
+All figures are from run r15 at commit `8374c02` unless the row names another run; the records are in `runs/`.
 
 | Target (specification) | Measured | Status |
 | --- | --- | --- |
-| Core clock 8.658 ns at slow with 5% OCV and 0.26 ns setup uncertainty, both modes | setup slack +0.225 ns (func, slow, extracted) | met |
-| Hold at slow, typical and fast, 0.05 ns uncertainty | worst +0.019 ns over all corners and both modes; no delay cell on a macro DIN or BM pin | met |
+| Core clock 8.658 ns at slow with 5% OCV and 0.26 ns setup uncertainty, both modes | setup slack +0.646 ns (func, slow, extracted) | met |
+| Hold at slow, typical and fast, 0.05 ns uncertainty | worst +0.034 ns over all corners and both modes; no delay cell on a macro DIN or BM pin | met |
 | Slew, capacitance and fanout | electrical check 19 of 19 | met |
 | One input slot per cycle | `bench_samples_per_cycle` 1.0 | met |
 | Latency 33,792 to 33,804 cycles | 33,800 for every integral, on RTL and both netlists | met |
-| About 31,000 instances, corrected to 21,511 at the freeze (ceiling 43,000) | 21,501 at synthesis, 25,288 after the tree, repair and ECO | met |
+| About 31,000 instances, corrected to 21,511 at the freeze (ceiling 43,000) | 21,501 at synthesis, 26,694 after the tree, repair and ECO | met |
 | Outline 1.6:1 | die 2394.72 x 1496.88 um (3.5846 mm2, 1.600:1) | met |
-| Utilization 53% (the project's check: within 2.5 points) | 53.77% placed, 54.90% final | met |
+| Utilization 53% (the project's check: within 2.5 points) | 54.10% placed, 55.37% final | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | routing check passes; no TopMetal2 shape in the GDS | met |
-| Static IR drop 3% per rail | 0.102% (1.22 mV) and 0.065% (0.77 mV) at 51.6 mW on the workload | met |
+| Static IR drop 3% per rail | 0.080% (0.96 mV) on VSS and 0.078% (0.94 mV) on VDD at 51.9 mW on the workload | met |
 | DRC and LVS with the kit's decks | clean (density not checked; SRAM macros are black boxes) | met |
-| Macro clock ahead of the registers (R8): at least 0.8 ns at slow, 0.35 ns at fast, at most 1.2 ns at slow | 1.181 ns at slow, 0.469 ns at fast (tree stage) | met |
-| Per-layer wire capacitance within 8% of OpenRCX | Metal2 +2.5%, Metal3 -1.4%, Metal4 -1.3%, Metal5 -3.4% | met |
-| Estimated delay of 200 worst paths within 5% of extracted | mean +5.11%, worst +13.69%, 129 paths over 5% | **open** |
-| Stage margins (never more optimistic than sign-off, at most 5% of the period pessimistic) | placement +1.211, clock tree +1.198, global route +0.209 ns over sign-off | **open** |
+| Macro clock ahead of the registers (R8): at least 0.8 ns at slow, 0.35 ns at fast, at most 1.2 ns at slow | 1.189 ns at slow, 0.449 ns at fast (mean over the macros, tree stage) | met |
+| Signals across the middle macro row only in its two channels, about 80 of them (the plan) | 147 functional crossings and 16 scan links, all in the channels, worst detour 37 um (the project's check allows 160) | met |
+| Per-layer wire capacitance within 8% of OpenRCX | Metal2 +5.3%, Metal3 +2.0%, Metal4 +2.1%, Metal5 +3.5% | met |
+| Estimated delay of 200 worst paths within 5% of extracted | mean +10.15%, worst +15.99%, 195 paths over 5% (global-route estimate) | **open** |
+| Stage margins (never more optimistic than sign-off, at most 5% of the period pessimistic) | placement -0.334, clock tree -0.289, global route -0.431 ns against sign-off's +0.646 ns | met |
 | Coverage 90% of lines and branches | 99.9% of lines, 99.3% of branches | met |
 | Mutants 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20) | met |
 | Equivalence, RTL against netlist, structure, crossings, gate simulation | pass | met |
 
-The figures of r11 are in `runs/signoff.csv` and `runs/stage_margins.csv`.
+The figures of r15 are in `runs/signoff.csv` and `runs/stage_margins.csv`.
+
+## Release 1.1
+
+Release 1.1 is commit `8374c02`, run r15 (`runs/r15_release.rst`). Run r15 passed the sign-off command, and `signoff run signoff/sk_flagger.toml --release` on the same build then gave `SIGNOFF PASS sk_flagger: 30 passed; not applicable: frozen, rebuilt, levels, faults` in 8.4 minutes, with the record of `runs/signoff.csv` compared. The path-delay correlation, which the project's own check measures, stays open, so release 1.1 is not signed off. The placement by band took the nets that cross the middle macro row outside its channels from 150 to none, and the stage WNS from 1.2 ns more optimistic than sign-off to below it (`runs/r12_bands.rst`). Two earlier attempts, r13 and r14, failed sign-off on faults of the channel buffers and the ECO stage that are now fixed.
+
+Known limits of release 1.1:
+
+* The placement by band is written for the three macro columns of the five-scale block. At `NUM_SCALES` 3 the floorplan generator falls back to rows of mixed widths, and the placement by band then stops.
+* The macros' data-pin hold at the fast corner is met by delaying the clock of the registers that write PYR_A, PYR_B and MASK (a `buf_2` per leaf, up to five rounds); the tap search alone could not lead those macros by enough without passing 1.2 ns at slow.
+* The mutation check's equivalence proof of mutant 31 can time out on a loaded machine (r13), which costs the 85% bar; see `tb/README.rst`.
 
 ## Release 1.0
 
-Release 1.0 is commit `4084e98`. Run r11 rebuilt it from a clean checkout and passed the sign-off command, and `signoff run signoff/sk_flagger.toml --release` on the same build then gave `SIGNOFF PASS sk_flagger: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the record of `runs/signoff.csv` compared (see `runs/r11_release.rst`). Flow correlation and stage margins, which the project's own checks measure, stay open, so release 1.0 is not signed off. `make flow` writes its hand-off views to `build/handoff/`:
+Release 1.0 is commit `4084e98`, and it stays buildable from that commit. Run r11 rebuilt it from a clean checkout and passed the sign-off command, and `signoff run signoff/sk_flagger.toml --release` on the same build then gave `SIGNOFF PASS sk_flagger: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the record of `runs/signoff.csv` at that commit compared (see `runs/r11_release.rst`). Flow correlation and stage margins, which the project's own checks measure, stay open, so release 1.0 is not signed off. `make flow` writes its hand-off views to `build/handoff/`:
 
 | View | Contents |
 | --- | --- |
