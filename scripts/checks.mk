@@ -143,3 +143,24 @@ check-crossings:
 	  grep -q "^CROSSINGS PASS" $(CHECKS_BUILD)/crossings/$$name.log || failed=1; \
 	done; \
 	exit $$failed
+
+# Power by group at the typical corner, with the workload's activity
+# The sign-off run's SPEF belongs to the final database. Any other database, such as a stage's
+# 4_cts.odb, takes the placement estimate unless POWER_SPEF names a SPEF of its own.
+POWER_BUILD = $(CHECKS_BUILD)/power
+POWER_SIGNOFF = $(BUILD)/signoff/sk_flagger
+POWER_DATABASE = $(CHECKS_RESULTS)/6_final.odb
+POWER_SPEF = $(if $(filter $(CHECKS_RESULTS)/6_final.odb,$(POWER_DATABASE)),$(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef)
+POWER_ACTIVITY = $(POWER_SIGNOFF)/activity/activity.tcl
+POWER_REPORT = $(POWER_SIGNOFF)/report.json
+POWER_OUTPUT = $(POWER_BUILD)/groups.csv
+
+.PHONY: power-groups
+
+power-groups:
+	mkdir -p $(POWER_BUILD) $(dir $(POWER_OUTPUT))
+	POWER_DATABASE=$(POWER_DATABASE) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	  POWER_REPORT=$(POWER_REPORT) POWER_OUTPUT=$(POWER_OUTPUT) PROJECT_ROOT=$(CURDIR) \
+	  $(CHECKS_OPENROAD) scripts/power_groups.tcl > $(POWER_BUILD)/power.log 2>&1; \
+	  status=$$?; grep -v "^\[INFO\|^\[WARNING ORD-0039\|^\[WARNING STA-16[45]" $(POWER_BUILD)/power.log; \
+	  grep -q "^POWER DONE" $(POWER_BUILD)/power.log || status=1; exit $$status
