@@ -233,7 +233,7 @@ def main():
             break
 
     # Clock gates
-    # A gate goes with most of its registers; flow/clock_bands.tcl copies it for the rest.
+    # A gate goes with most of its registers; the clock tree gives each group of them a copy.
     for inst in cells:
         if not re.match(r"sg13g2_s?lgcp", inst.getMaster().getName()):
             continue

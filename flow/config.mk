@@ -72,22 +72,18 @@ export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
 
 # Clock tree
+# flow/cts_stage.tcl builds the register tree with flow/clock_tree.tcl in place of the stock
+# builder, whose binary H-tree and latency padding gave 3.55 ns of insertion at slow (r15).
 # The macros sample DIN and BM late (up to 1.2 ns of hold at slow), so their clock pins run at
-# least 0.8 ns ahead of the registers at the slow corner (0.35 ns at fast). The stock tree balances
-# them with the registers; flow/cts.tcl moves each to an earlier tap.
-# Clusters of eight meet Liberty's fanout limit, which binds clock nets too. A buf_8 drives
-# a cluster or a tree branch with the clock-pin slew to spare; the stock choice of buf_16
-# everywhere took 54,000 um2. The tree is grown per band by flow/clock_bands.tcl.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
-  -sink_clustering_size 8 -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_8
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_bands.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
+# least 0.8 ns ahead of the registers at the slow corner (0.35 ns at fast); flow/cts.tcl
+# hangs each on an early tap of that tree.
 export HOLD_SLACK_MARGIN = 0.05
-# Repair leaves 0.2 ns of setup margin: in r7 the path from u_accumulate.restart_integral_4
-# crossed from the north band to the south one, met timing at global route and missed by
-# 0.27 ns after extraction.
-export SETUP_SLACK_MARGIN = 0.2
+# Repair leaves 0.45 ns of setup margin at every stage. The estimates read the worst paths 0.3 to
+# 0.5 ns slower than extraction, so a stage that repairs to less stands further below sign-off
+# than the stage margins allow: at 0.2 ns global route was 0.08 ns out (r16d), and with 0.35 ns
+# there the placement was 0.05 ns out (r16e). The paths that bind at sign-off read above 0.45 ns
+# at placement and global route and are left as they are.
+export SETUP_SLACK_MARGIN = 0.45
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl

@@ -13,8 +13,7 @@ estimate_parasitics -placement
 
 # Macro clock taps
 # The macros need up to 1.2 ns of hold on DIN and BM at slow, so each takes its clock from the
-# ungated tree node whose slow arrival leads the registers' mean by the offset below, through
-# a buffer of its own at its pins. The stock tree had balanced them with the registers.
+# output of its feed chain whose slow arrival leads the registers' mean by the offset below.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set clock_port_net [[$block findBTerm clk] getNet]
@@ -24,18 +23,37 @@ set clock_port_net [[$block findBTerm clk] getNet]
 set macro_offset 1.16
 # The fast lead must also clear the macros' DIN hold of about 0.42 ns there.
 set fast_offset 0.40
-# First guesses for a buf_8 and its short wire at slow and fast; later passes use measured delays
-set guess_delay {0.15 0.06}
+# First guesses for the short wire from a chain to its pins at slow and fast; later passes use
+# measured delays
+set guess_delay {0.02 0.01}
 
-set slow_arrivals {}
-set fast_arrivals {}
-foreach pin [all_registers -clock_pins] {
-  if {[string match "*u_macro/*" [get_full_name $pin]]} continue
-  lappend slow_arrivals [get_property $pin arrival_max_rise]
-  lappend fast_arrivals [get_property $pin arrival_min_rise]
+# The macros' clock pins leave the port net while the registers and taps are timed, since
+# their wires there slowed the trunk's input by about 0.4 ns.
+set macro_clock_pins [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"
+        && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      dict lappend macro_clock_pins $inst $iterm
+      $iterm disconnect
+    }
+  }
 }
-set slow_mean [expr {[tcl::mathop::+ {*}$slow_arrivals] / [llength $slow_arrivals]}]
-set fast_mean [expr {[tcl::mathop::+ {*}$fast_arrivals] / [llength $fast_arrivals]}]
+estimate_parasitics -placement
+
+proc register_means {} {
+  set slow_arrivals {}
+  set fast_arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match "*u_macro/*" [get_full_name $pin]]} continue
+    lappend slow_arrivals [get_property $pin arrival_max_rise]
+    lappend fast_arrivals [get_property $pin arrival_min_rise]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$slow_arrivals] / [llength $slow_arrivals]}] \
+    [expr {[tcl::mathop::+ {*}$fast_arrivals] / [llength $fast_arrivals]}]]
+}
+lassign [register_means] slow_mean fast_mean
 set targets [list [expr {$slow_mean - $macro_offset}] [expr {$fast_mean - $fast_offset}]]
 
 proc tree_buffer {inst} {
@@ -76,13 +94,21 @@ proc tap_distance {tap_inst pin_x pin_y} {
   return [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-proc best_tap {taps pin_x pin_y delays distance targets} {
+# A macro takes its clock from its own feed chain only. The register tree's nodes are no taps:
+# in r16, three macros on the north trunk's repeater made every north register 0.13 ns later
+# than the taps had been chosen for.
+proc tap_allowed {tap_inst macro} {
+  return [string match "clock_macro_chain_[$macro getName]_*" [$tap_inst getName]]
+}
+
+proc best_tap {taps macro pin_x pin_y delays distance targets} {
   lassign $delays slow_delay fast_delay
   lassign $targets slow_target fast_target
   set best {}
   set best_cost 1e9
   foreach tap $taps {
     lassign $tap tap_inst slow_arrival fast_arrival
+    if {![tap_allowed $tap_inst $macro]} continue
     set tap_distance [tap_distance $tap_inst $pin_x $pin_y]
     set extra [expr {($tap_distance - $distance) / 1000.0}]
     set slow_error [expr {$slow_arrival + $slow_delay + 0.1 * $extra - $slow_target}]
@@ -97,35 +123,22 @@ proc best_tap {taps pin_x pin_y delays distance targets} {
   return $best
 }
 
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-set macro_buffers {}
-set index 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set clock_pins {}
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"
-        && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      lappend clock_pins $iterm
-    }
-  }
-  if {![llength $clock_pins]} continue
-  lassign [[lindex $clock_pins 0] getAvgXY] found pin_x pin_y
-  set tap_inst [best_tap $taps $pin_x $pin_y $guess_delay 0.0 $targets]
-
-  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
-  set net [odb::dbNet_create $block macro_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$tap_inst findITerm X] getNet]
-  [$buffer findITerm X] connect $net
+# The feed chains stand at the macros' clock pins, so the pins join a tap's net directly.
+proc connect_macro {clock_pins tap_inst} {
   foreach iterm $clock_pins {
-    $iterm disconnect
-    $iterm connect $net
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect [[$tap_inst findITerm X] getNet]
   }
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  lappend macro_buffers [list $buffer [lindex $clock_pins 0] $pin_x $pin_y $tap_inst]
-  incr index
+}
+
+set macro_items {}
+dict for {inst clock_pins} $macro_clock_pins {
+  lassign [[lindex $clock_pins 0] getAvgXY] found pin_x pin_y
+  set tap_inst [best_tap $taps $inst $pin_x $pin_y $guess_delay 0.0 $targets]
+  connect_macro $clock_pins $tap_inst
+  lappend macro_items [list $inst $clock_pins $pin_x $pin_y $tap_inst]
 }
 
 # Passes with measured delays
@@ -153,78 +166,80 @@ proc data_pin_hold {inst_name} {
   return $worst
 }
 
-proc measured_cost {buffer leads} {
+proc measured_cost {macro leads} {
   lassign $leads slow_lead fast_lead
-  set fast_offset [dict get $::macro_fast_offsets $buffer]
+  set fast_offset [dict get $::macro_fast_offsets $macro]
   return [expr {abs($slow_lead - $::macro_slow_offset) + $::fast_weight * max(0.0, $fast_offset - $fast_lead)
     + 10.0 * max(0.0, $slow_lead - $::macro_slow_offset - $::macro_slow_room)}]
 }
 
 set ::macro_slow_offset $macro_offset
 set ::macro_fast_offsets [dict create]
-foreach item $macro_buffers {
+foreach item $macro_items {
   dict set ::macro_fast_offsets [lindex $item 0] $fast_offset
 }
 set kept [dict create]
 for {set pass 0} {$pass <= 4} {incr pass} {
   estimate_parasitics -placement
+  lassign [register_means] slow_mean fast_mean
+  set targets [list [expr {$slow_mean - $macro_offset}] [expr {$fast_mean - $fast_offset}]]
   set updated {}
-  foreach item $macro_buffers {
-    lassign $item buffer clock_pin pin_x pin_y tap_inst
-    set pin [get_pins [macro_pin_name $clock_pin]]
+  foreach item $macro_items {
+    lassign $item macro clock_pins pin_x pin_y tap_inst
+    set pin [get_pins [macro_pin_name [lindex $clock_pins 0]]]
     set tap_output [get_pins [$tap_inst getName]/X]
     set leads [list [expr {$slow_mean - [get_property $pin arrival_max_rise]}] \
       [expr {$fast_mean - [get_property $pin arrival_min_rise]}]]
-    set hold [data_pin_hold [[$clock_pin getInst] getName]]
+    set hold [data_pin_hold [$macro getName]]
     if {$hold < 1e8} {
-      dict set ::macro_fast_offsets $buffer [expr {max([dict get $::macro_fast_offsets $buffer],
+      dict set ::macro_fast_offsets $macro [expr {max([dict get $::macro_fast_offsets $macro],
         [lindex $leads 1] + $::data_hold_goal - $hold)}]
     }
-    if {![dict exists $kept $buffer]
-        || [measured_cost $buffer $leads] < [measured_cost $buffer [lindex [dict get $kept $buffer] 1]]} {
-      dict set kept $buffer [list $tap_inst $leads]
+    if {![dict exists $kept $macro]
+        || [measured_cost $macro $leads] < [measured_cost $macro [lindex [dict get $kept $macro] 1]]} {
+      dict set kept $macro [list $tap_inst $leads]
     }
     if {$pass < 4} {
       set delays [list [expr {[get_property $pin arrival_max_rise] - [get_property $tap_output arrival_max_rise]}] \
         [expr {[get_property $pin arrival_min_rise] - [get_property $tap_output arrival_min_rise]}]]
-      set macro_targets [list [lindex $targets 0] [expr {$fast_mean - [dict get $::macro_fast_offsets $buffer]}]]
-      set tap_inst [best_tap $taps $pin_x $pin_y $delays [tap_distance $tap_inst $pin_x $pin_y] $macro_targets]
+      set macro_targets [list [lindex $targets 0] [expr {$fast_mean - [dict get $::macro_fast_offsets $macro]}]]
+      set tap_inst [best_tap $taps $macro $pin_x $pin_y $delays [tap_distance $tap_inst $pin_x $pin_y] $macro_targets]
     } else {
-      set tap_inst [lindex [dict get $kept $buffer] 0]
+      set tap_inst [lindex [dict get $kept $macro] 0]
     }
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect [[$tap_inst findITerm X] getNet]
-    lappend updated [list $buffer $clock_pin $pin_x $pin_y $tap_inst]
+    connect_macro $clock_pins $tap_inst
+    lappend updated [list $macro $clock_pins $pin_x $pin_y $tap_inst]
   }
-  set macro_buffers $updated
+  set macro_items $updated
 }
 estimate_parasitics -placement
-foreach item $macro_buffers {
-  lassign $item buffer clock_pin
-  set pin [get_pins [macro_pin_name $clock_pin]]
-  utl::info FLW 913 "macro clock [macro_pin_name $clock_pin]:\
+foreach item $macro_items {
+  lassign $item macro clock_pins
+  set pin [get_pins [macro_pin_name [lindex $clock_pins 0]]]
+  utl::info FLW 913 "macro clock [macro_pin_name [lindex $clock_pins 0]]:\
     [format %.3f [expr {$slow_mean - [get_property $pin arrival_max_rise]}]] ns ahead of the registers at slow,\
     [format %.3f [expr {$fast_mean - [get_property $pin arrival_min_rise]}]] ns at fast\
-    (aimed at [format %.3f [dict get $::macro_fast_offsets $buffer]]), data pins' hold\
-    [format %.3f [data_pin_hold [[$clock_pin getInst] getName]]] ns"
+    (aimed at [format %.3f [dict get $::macro_fast_offsets $macro]]), data pins' hold\
+    [format %.3f [data_pin_hold [$macro getName]]] ns"
 }
 
 # Later clock for the registers that write a macro
-# The taps cannot always lead a macro far enough at fast without passing 1.2 ns at slow. Where
-# a macro's data pins still have less than 0.15 ns of hold, the registers that drive them take
-# their clock through a buffer of their own, which delays them about 0.04 ns at fast. Their
-# outputs go only to the macro, whose write data has several nanoseconds of setup to spare,
-# and their inputs gain the same time. A buf_1 there left eight clock pins at 173 ps of slew
-# at typical (r13), over the 150 ps limit, so the buffer is a buf_2.
+# The lead scales like the tree, by about 0.36 from slow to fast, so 1.2 ns at slow gives at most
+# 0.43 ns at fast, against 0.37 ns of DIN hold, 0.05 ns of uncertainty and 0.13 ns of clock to Q.
+# With the writing registers at the registers' mean (r16), their data pins keep 0.09 to 0.16 ns
+# of hold. Where a macro keeps less than 0.08 ns, the registers that drive its data pins take
+# their clock through a buffer of their own, once. That buffer delays them 0.05 to 0.08 ns at
+# fast but 0.11 to 0.19 ns at slow, which counts in the skew. Their outputs go only to the macro, whose write
+# data has several nanoseconds of setup to spare. A buf_1 there left eight clock pins at 173 ps
+# of slew at typical (r13), over the 150 ps limit, so the buffer is a buf_2.
 set skew_index 0
-for {set round 0} {$round < 5} {incr round} {
+for {set round 0} {$round < 1} {incr round} {
   estimate_parasitics -placement
   set short 0
-  foreach item $macro_buffers {
-    set macro [[lindex $item 1] getInst]
+  foreach item $macro_items {
+    set macro [lindex $item 0]
     set hold [data_pin_hold [$macro getName]]
-    if {$hold >= 0.15} continue
+    if {$hold >= 0.08} continue
     incr short
     set launchers [dict create]
     foreach iterm [$macro getITerms] {
@@ -249,6 +264,10 @@ for {set round 0} {$round < 5} {incr round} {
   if {!$short} break
 }
 
+lassign [register_means] slow_mean fast_mean
+utl::info FLW 915 "registers' mean arrival after the macro taps and later writers\
+  [format %.3f $slow_mean] ns at slow, [format %.3f $fast_mean] ns at fast"
+
 # Tree branches left without sinks
 set removed 1
 while {$removed} {
@@ -270,6 +289,10 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+lassign [register_means] slow_mean fast_mean
+utl::info FLW 916 "registers' mean arrival after repair [format %.3f $slow_mean] ns at slow,\
+  [format %.3f $fast_mean] ns at fast"
 
 # Stage figures
 source $::env(PROJECT_ROOT)/flow/report_stage.tcl

@@ -50,7 +50,7 @@ STAGE_FILES_floorplan = $(addprefix $(FLOW_ROOT)/flow/,floorplan.py bands.py tra
 STAGE_TEXT_floorplan = $(FLOORPLAN_ARGS)
 STAGE_FILES_place = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl pre_resize.tcl post_resize.tcl report_placed.tcl \
   save_images.tcl)
-STAGE_FILES_cts = $(addprefix $(FLOW_ROOT)/flow/,clock_bands.tcl cts.tcl report_stage.tcl)
+STAGE_FILES_cts = $(addprefix $(FLOW_ROOT)/flow/,cts_stage.tcl clock_tree.tcl cts.tcl report_stage.tcl)
 STAGE_FILES_grt = $(addprefix $(FLOW_ROOT)/flow/,global_route.tcl report_stage.tcl)
 STAGE_FILES_route =
 STAGE_FILES_eco = $(FLOW_ROOT)/flow/eco.tcl
@@ -109,9 +109,10 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs $(STAMPS)/floorplan.done
 	cd $(FLOW_BUILD) && $(FLOW_GUI) $(FLOW_ROOT)/flow/save_images.tcl
 	touch $@
 
-# Clock tree, with the macro clock taps and repair in flow/cts.tcl
+# Clock tree: the project's own tree, not the stock builder, then the macro clock taps and repair
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs $(STAMPS)/place.done
-	$(FLOW_ORFS) do-cts
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/cts_stage.tcl RUN_LOG_NAME_STEM=4_1_cts
+	$(FLOW_ORFS) do-4_cts
 	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/cts.odb
 	touch $@
 

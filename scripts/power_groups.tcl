@@ -259,7 +259,9 @@ foreach inst [sta::network_leaf_instances] {
       set kind "dummy load"
     } elseif {[string match delaybuf* $name]} {
       set kind "delay buffer"
-    } elseif {[string match macro_clock_buffer* $name]} {
+    } elseif {[string match clock_pad_* $name]} {
+      set kind "balance buffer"
+    } elseif {[string match clock_macro_* $name] || [string match macro_clock_buffer* $name]} {
       set kind "macro clock buffer"
     } elseif {[string match macro_data_clock* $name]} {
       set kind "late register clock buffer"

@@ -40,3 +40,4 @@ if {$parasitics eq "placement"} {
 
 puts "clocks $::env(STAGE_CLOCKS)"
 report_worst_slack -max -digits 4
+if {[info exists ::env(STAGE_PATH)]} { report_checks -path_delay max -fields {fanout cap} -digits 3 }
