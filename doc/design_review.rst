@@ -248,3 +248,72 @@ in hand, reported the findings B1 to B8.
      - minor
      - The placement stage stops unless the file gives the density.
      - ``make place``.
+
+Release 1.2 changes the plan's clock tree. The stock tree builder gives way to the
+project's own tree, built from the registers upwards with a copy of the clock
+gate for every group of up to 64 gated registers, and the macros take their
+early clock from feed chains of their own instead of taps of the register
+tree (plan, sections Clock tree and Macro clock offset). One review of the
+change, with the requirements and the plan in hand, reported the findings D1
+to D6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Feed groups formed by columns have their centres inside the middle
+       row, so the middle column's feed stands in B2 and reaches DLY0 and
+       DLY1 through 1.2 to 1.6 mm of wire, with 0.30 ns of slew at slow at
+       the chains. DLY1's earliest tap would then be later than PYR_B's
+       latest, and its fast lead 0.09 ns lower at the same slow lead.
+     - serious
+     - None beyond the flow's own placement: a feed or chain that falls on a
+       macro is moved beside it, and each macro picks among the three taps
+       of its own chain by measured delay at slow and fast. The crossing
+       check counts signal nets only, by design, so the feeds do not fail it.
+     - ``make check-clock`` at every corner on the tree stage (r16d) and on
+       the final database (r17).
+   * - D2
+     - ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``, which the
+       reviewer expected sign-off's constrained check to refuse.
+     - serious
+     - None. The constraints are those of release 1.1, whose sign-off passed
+       the constrained and clocks checks (r15).
+     - Sign-off of r17.
+   * - D3
+     - The lead window at slow is about one tap step wide once the fast aim
+       is 0.40 ns: a macro whose aim is raised to 0.43 ns needs 1.16 ns at
+       slow, and taps 0.1 ns apart can both miss it.
+     - minor
+     - The aim follows the data pins' measured hold, not a fixed figure, and
+       a macro that keeps less than 0.08 ns of hold gets its writing
+       registers clocked late once. The skew check fails outside the window.
+     - ``make check-clock`` and sign-off hold of r17.
+   * - D4
+     - At ``NUM_SCALES`` = 3 band B2 holds about 3,450 registers, which needs
+       one upper level less than at five scales. The register side then
+       arrives 0.16 to 0.23 ns earlier, and the macro lead falls to 0.88 to
+       1.03 ns at slow and 0.33 to 0.38 ns at fast, under the fast minimum.
+     - serious
+     - Open. The block is built at five scales only (B3), and the tree has
+       not been built at three or four.
+     - None.
+   * - D5
+     - The plan said that every register lies the same number of stages
+       below the clock pin, but B1 needs one upper level and B2 three.
+     - minor
+     - The plan now says so, and the buffers ahead of B1's root that make up
+       the difference are measured at the tree stage.
+     - This review and the tree stage's log of r16d.
+   * - D6
+     - A ``buf_2`` ahead of one to eight registers delays them 0.05 to
+       0.08 ns at fast and 0.11 to 0.19 ns at slow, not 0.04 ns.
+     - minor
+     - The plan and the tree stage's comments give the measured range.
+     - This review.

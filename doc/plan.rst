@@ -566,15 +566,21 @@ DIN, BM and ADDR have negative setup and 0.4 ns more. So over 6 ns remain for
 the paths into the macros.
 
 The offset is measured against the mean clock arrival of the registers, but a
-macro's DIN and BM hold is against the registers that write it, which can be
-clocked before the mean. With the units spread over their bands (r12d), PYR_B
-missed DIN hold by 0.021 ns at fast after routing with 0.389 ns of offset. The
-tree stage therefore measures each macro's data-pin hold while it picks the
-macro's tap and raises that macro's fast offset by what the hold lacks of
-0.1 ns. Where the taps cannot give that without passing 1.2 ns at slow, the
-registers that write the macro take their clock through a ``buf_2`` of their
-own, which delays them about 0.04 ns at fast, once or more. Their only loads are the macro's
-write pins, which have several nanoseconds of setup to spare.
+macro's DIN and BM hold is against the registers that write it. In release 1.1
+those could be clocked well before the mean, since the stock tree's branches
+differed by up to 0.8 ns, and 174 of their clock nets were delayed through
+``buf_2`` cells, up to five times, to keep DIN hold at fast. The lead itself
+cannot give more: it is built of buffers like the register tree, so it scales
+by about 0.36 from slow to fast (0.41 to 0.44 ns at fast for 1.11 to 1.19 ns at
+slow in r16), and the window's 1.2 ns at slow allows at most 0.43 ns at fast.
+With the balanced tree of r16 the writing registers sit at the mean, and the
+data pins keep about 0.1 ns of hold at fast on the lead alone. The tree stage
+still measures each macro's data-pin hold while it picks the macro's tap and
+raises the macro's fast aim by what the hold lacks of 0.1 ns. Only where a
+macro keeps less than 0.08 ns do the registers that write it take their clock
+through a ``buf_2`` of their own, once. That delays them 0.05 to 0.08 ns at
+fast but 0.11 to 0.19 ns at slow, which counts in the skew. Their only loads are the
+macro's write pins, which have several nanoseconds of setup to spare.
 
 Read path, setup, from a 512-word macro to its capture register at the slow
 corner:
@@ -598,43 +604,94 @@ between DOUT and that flop. At the fast corner the earliest read data arrives
 1.85 ns x 0.95 - 0.35 ns = 1.4 ns after the register clock, far beyond the
 capture flop's hold. The 256x64 macros are faster by 1.4 ns and have more room.
 
-The flow builds the register tree first and then hangs the macro clock pins on
-a tree node that leads the mean register arrival by the offset. It aims at
-1.16 ns at slow and at least 0.40 ns at fast, because the DIN hold of about
-0.42 ns at fast binds before the slow minimum does, and the upper end of 1.2 ns
-at slow keeps the paths into the macros above 6 ns. The project's skew script
-measures the offset at both corners after the tree is built.
+The flow builds the register tree first. The trunk feeds a ``buf_16`` at the
+centre of each group of up to four macros, and that feeds a chain of three
+``buf_8`` beside each macro's clock pins. The tree stage then joins each
+macro's clock pins to the output of its own chain that leads the mean register
+arrival by the offset, about 0.1 ns apart at slow. It aims at 1.16 ns at slow
+and at least 0.40 ns at fast, because the DIN hold of about 0.42 ns at fast
+binds before the slow minimum does, and the upper end of 1.2 ns at slow keeps
+the paths into the macros above 6 ns. The macros take no tap of the register
+tree, since their wires there would make the registers below it later than
+the taps were chosen for (0.13 ns in a trial of r16). The project's skew
+script measures the offset at every corner after the tree is built.
 
 Clock tree
 ~~~~~~~~~~
 
-The middle macro row splits the registers into a north side (band B2 and the
-space above PYR_B) and a south side (band B1). A tree that spans both sides has
-to reach across the row through a channel, and its buffers, once moved off the
-macros, can land on the wrong side of the row from their registers. The tree is
-therefore grown per side. Before the tree is built, a clock gate whose registers
-lie on both sides gets a copy for the smaller side, with the enable and test
-enable of that side of their channel pairs. Every gate is placed halfway between
-the centre of its registers and its enable driver, and electrical repair then
-sizes the enable nets that this lengthened. The ungated registers get one
-buffer per side on the clock port's net. The tree builder then grows a separate
-tree under each of these, and only the trunk to the north side and the macro
-taps cross the row.
+The register tree is the project's own (``flow/clock_tree.tcl``), built from
+the registers upwards, and the stock tree builder is not used. Registers are
+grouped by clock source (the clock port or one of the nine gates) and by side
+of the middle macro row, and each group is cut into clusters by recursive
+bisection across the longer side of its box:
 
-With the units spread over their bands, the mean insertion delay at the
-registers is 3.53 ns at slow, 2.19 ns at typical and 1.44 ns at fast (r12d). The
-trunk from the clock pin to the north band's root takes 1.13 ns at slow, through
-seven buffers and the west channel. Below it, the gated branches are the
-deepest: the statistics gate alone has about 1,100 registers across the band,
-under eight levels of ``buf_8`` clusters of eight. The tree builder then pads
-the ungated branch with 0.65 ns of delay buffers to match them.
+=====================  ============================  ==========================================
+Stage                  Cell                          Drives
+=====================  ============================  ==========================================
+Trunk                  ``sg13g2_buf_16``             side roots and macro feeds, through a
+                                                     repeater for every 800 um beyond the first
+Upper levels           ``sg13g2_buf_16``             up to eight nodes of the level below
+Group                  gate copy and ``buf_8``,      up to eight leaves (64 registers) of
+                       or ``buf_8`` alone            one clock source
+Leaf                   ``sg13g2_buf_4``, or          up to eight registers
+                       ``buf_8`` where the cluster
+                       is spread
+=====================  ============================  ==========================================
+
+Every register of a side lies the same number of stages below the side's root,
+and no branch is deeper than the others. Band B2 needs three upper levels for
+its 70 groups and band B1 one for its eight, and buffers ahead of B1's root
+make up the difference (see below). A gated group has its own copy of
+the clock gate at its centre, with the enable and test enable of its side, and
+electrical repair then buffers the enable nets, which now reach up to 17 copies
+across a band. In release 1.1 one gate drove about 1,100 registers spread
+over band B2 under eight levels of a binary tree, and the stock builder padded
+every shallower branch with delay buffers to match it.
+
+The groups are then balanced at the slow corner with the placement estimate.
+The side whose registers have the earlier mean arrival gets buffers ahead of
+its root until the two sides are within 0.1 ns, and every group whose mean is
+more than 0.12 ns earlier than the latest group gets a ``buf_2`` ahead of it,
+up to four times. The south side has a tenth of the registers and a shorter
+trunk, and a gated group passes its gate where an ungated one does not, so
+these few buffers take the place of the stock builder's delay buffers and
+dummy loads.
+
+The trunk starts at the clock pin, at the south mouth of the west channel. Its
+wires to the north root and to the macro feeds cross the macros on Metal5,
+where the buffers cannot stand, with a repeater beside the macro where a
+straight line falls on one. The macros take their clock from feeds of their
+own (see Macro clock offset).
 
 Every cluster holds at most eight sinks, since Liberty's fanout limit of 8 binds
-clock nets too, and the tree uses ``sg13g2_buf_8`` below a ``buf_16`` root. That
-keeps the clock-pin slew under 150 ps at typical without buffers for single
-registers. Before the tree exists, the constraints give the macro clock pins an
+clock nets too. A ``buf_4`` leaf drives eight registers within a few tens of
+microns at half the power of a ``buf_8``. Where a cluster is spread wider, its
+clock pins would pass the 150 ps limit at typical (164 ps on the egress
+timestamp registers in r16), so a leaf whose pins see more than 0.16 ns at slow
+(about 0.1 ns at typical) is made a ``buf_8``. In r16d that took 9 of 587
+leaves. Before the tree exists, the constraints give the macro clock pins an
 ideal latency of -1.16 ns and add 0.3 ns of setup uncertainty for skew, so that
 placement sees the timing that the built tree will give.
+
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2 set the tree and its power these targets, beside the
+specification's, against release 1.1 (r15):
+
+================================================  ==========  =================  ================
+Figure                                            r15         Target             r17
+================================================  ==========  =================  ================
+mean register clock insertion at slow             3.554 ns    2.5 ns at most     R17_INSERTION
+register skew at slow, every register counted     0.794 ns    0.45 ns at most    R17_SKEW
+hold cells, tree + global route + ECO             435         200 at most        R17_HOLD
+clock network power at typical on the workload    8.533 mW    6.0 mW at most     R17_CLOCKPOWER
+total power on the workload (sign-off)            51.95 mW    49.4 mW at most    R17_POWER
+wire length (sign-off)                            1.8615 m    not above r15      R17_WIRE
+================================================  ==========  =================  ================
+
+Insertion and skew are ``make check-clock`` on the tree stage's database,
+clock power ``make power-groups`` on the final database, the rest sign-off's.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -784,8 +841,29 @@ group and would otherwise be pushed out of the data band.
 
 The placement density is the fill of band B2 after the usual 20% of growth from
 port buffers, repair and the tree, which spreads its units over the whole band,
-the free north-east slot included. In r12 that was 0.305 x 1.2, or 0.37. The
-placer ran in timing-driven mode with virtual repair only, and without its
+the free north-east slot included. In r12 that was 0.305 x 1.2, or 0.37. With
+the project's clock tree, the same placement was tried at higher densities and
+judged at global route (r16):
+
+=========  ==================  ===================  ==================  ============
+Density    Placement WNS (ns)  Global-route WNS     Global-route wire   Route usage
+=========  ==================  ===================  ==================  ============
+0.37       +0.311              +0.186               2.374 m             16.1%
+0.45       -0.190              +0.096               2.288 m             15.4%
+0.55       -0.113              +0.137               2.182 m             14.6%
+0.65       -0.028              +0.135               2.101 m             14.0%
+0.75       +0.072              +0.026               2.076 m             13.7%
+=========  ==================  ===================  ==================  ============
+
+Packing the bands shortens the wires by up to 12%, but no denser placement kept
+the slack of 0.37. At 0.45 to 0.65 the setup repair after placement stopped
+short of zero on the pyramid's quad sums, whose select nets fan out through
+long buffer chains, and at 0.75 the global-route slack fell to +0.026 ns. A
+placement stage more than 0.433 ns below sign-off also fails the stage margins.
+The density therefore stays at the band fill, 0.37, and the wire target is met
+with the shorter clock tree instead.
+
+The placer ran in timing-driven mode with virtual repair only, and without its
 routability mode, which did not converge with the region (overflow between 0.56
 and 0.86 for 3,000 iterations at densities 0.37 and 0.45). Setup repair with
 the placement estimate follows global placement, so the placement's timing is
