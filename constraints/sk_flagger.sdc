@@ -25,9 +25,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     }
   }
   set_clock_latency -1.16 $macro_clock_pins
-  # The built tree costs the worst register paths about 0.3 ns of skew and clock derate
-  # (r7: +1.41 ns before the tree, +1.12 ns after it, on the same placement).
-  set_clock_uncertainty -setup 0.56 [get_clocks clk]
+  # The built tree costs the worst register paths about 0.1 ns of skew and clock derate
+  # (r17, on the tree stage's database: WNS +0.553 ns with ideal clocks and the built tree's
+  # 0.26 ns of uncertainty, +0.455 ns with the tree propagated).
+  set_clock_uncertainty -setup 0.36 [get_clocks clk]
 }
 
 set_timing_derate -early -cell_delay 0.95

@@ -670,8 +670,9 @@ clock pins would pass the 150 ps limit at typical (164 ps on the egress
 timestamp registers in r16), so a leaf whose pins see more than 0.16 ns at slow
 (about 0.1 ns at typical) is made a ``buf_8``. In r16d that took 9 of 587
 leaves. Before the tree exists, the constraints give the macro clock pins an
-ideal latency of -1.16 ns and add 0.3 ns of setup uncertainty for skew, so that
-placement sees the timing that the built tree will give.
+ideal latency of -1.16 ns and add 0.1 ns of setup uncertainty for skew, so that
+placement sees the timing that the built tree will give. The stock tree of
+release 1.1 cost about 0.3 ns (r7), the project's tree about 0.1 ns (r17).
 
 Clock tree targets
 ~~~~~~~~~~~~~~~~~~

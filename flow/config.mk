@@ -78,12 +78,10 @@ export SLEW_MARGIN = 20
 # least 0.8 ns ahead of the registers at the slow corner (0.35 ns at fast); flow/cts.tcl
 # hangs each on an early tap of that tree.
 export HOLD_SLACK_MARGIN = 0.05
-# Repair leaves 0.45 ns of setup margin at every stage. The estimates read the worst paths 0.3 to
-# 0.5 ns slower than extraction, so a stage that repairs to less stands further below sign-off
-# than the stage margins allow: at 0.2 ns global route was 0.08 ns out (r16d), and with 0.35 ns
-# there the placement was 0.05 ns out (r16e). The paths that bind at sign-off read above 0.45 ns
-# at placement and global route and are left as they are.
-export SETUP_SLACK_MARGIN = 0.45
+# Repair leaves 0.2 ns of setup margin: in r7 the path from u_accumulate.restart_integral_4
+# crossed from the north band to the south one, met timing at global route and missed by
+# 0.27 ns after extraction. Global route repairs to more (flow/global_route.tcl).
+export SETUP_SLACK_MARGIN = 0.2
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
