@@ -278,14 +278,14 @@ to D6.
        of its own chain by measured delay at slow and fast. The crossing
        check counts signal nets only, by design, so the feeds do not fail it.
      - ``make check-clock`` at every corner on the tree stage (r16d) and on
-       the final database (r17).
+       the final database (r18).
    * - D2
      - ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``, which the
        reviewer expected sign-off's constrained check to refuse.
      - serious
      - None. The constraints are those of release 1.1, whose sign-off passed
        the constrained and clocks checks (r15).
-     - Sign-off of r17.
+     - Sign-off of r18.
    * - D3
      - The lead window at slow is about one tap step wide once the fast aim
        is 0.40 ns: a macro whose aim is raised to 0.43 ns needs 1.16 ns at
@@ -294,7 +294,7 @@ to D6.
      - The aim follows the data pins' measured hold, not a fixed figure, and
        a macro that keeps less than 0.08 ns of hold gets its writing
        registers clocked late once. The skew check fails outside the window.
-     - ``make check-clock`` and sign-off hold of r17.
+     - ``make check-clock`` and sign-off hold of r18.
    * - D4
      - At ``NUM_SCALES`` = 3 band B2 holds about 3,450 registers, which needs
        one upper level less than at five scales. The register side then

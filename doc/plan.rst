@@ -681,14 +681,14 @@ Release 1.2 set the tree and its power these targets, beside the
 specification's, against release 1.1 (r15):
 
 ================================================  ==========  =================  ================
-Figure                                            r15         Target             r17
+Figure                                            r15         Target             r18
 ================================================  ==========  =================  ================
-mean register clock insertion at slow             3.554 ns    2.5 ns at most     R17_INSERTION
-register skew at slow, every register counted     0.794 ns    0.45 ns at most    R17_SKEW
-hold cells, tree + global route + ECO             435         200 at most        R17_HOLD
-clock network power at typical on the workload    8.533 mW    6.0 mW at most     R17_CLOCKPOWER
-total power on the workload (sign-off)            51.95 mW    49.4 mW at most    R17_POWER
-wire length (sign-off)                            1.8615 m    not above r15      R17_WIRE
+mean register clock insertion at slow             3.554 ns    2.5 ns at most     2.157 ns
+register skew at slow, every register counted     0.794 ns    0.45 ns at most    0.326 ns
+hold cells, tree + global route + ECO             435         200 at most        8
+clock network power at typical on the workload    8.533 mW    6.0 mW at most     5.035 mW
+total power on the workload (sign-off)            51.95 mW    49.4 mW at most    48.37 mW
+wire length (sign-off)                            1.8615 m    not above r15      1.8399 m
 ================================================  ==========  =================  ================
 
 Insertion and skew are ``make check-clock`` on the tree stage's database,

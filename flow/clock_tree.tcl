@@ -4,9 +4,9 @@
 # builder then padded every shallower branch to match it (r15: 3.55 ns of mean insertion at
 # slow). This tree is built from the registers upwards instead. Registers are clustered by
 # place, eight to a leaf buffer, leaves eight to a group, and groups eight to a node of the
-# level above, so every register lies the same number of stages below the clock pin. A gated
-# group has its own copy of the clock gate at its centre, so that no gate drives registers
-# spread over a band.
+# level above, so every register of a side lies the same number of stages below its root. A
+# gated group has its own copy of the clock gate at its centre, so that no gate drives
+# registers spread over a band.
 package require json
 
 set block [ord::get_db_block]

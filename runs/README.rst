@@ -27,12 +27,15 @@ r12   5           route, ECO         +0.182      0        -0.036      0         
 r13   5           sign-off, failed   met         0        met         0         0      -           -
 r14   5           sign-off, failed   met         0        met         0         -      -           -
 r15   5           sign-off, release  +0.646      0        +0.034      0         0      26,694      516,380
+r16   5           route, partial     +0.720      0        +0.058      0         -      -           -
+r17   5           sign-off           +0.951      0        +0.053      0         0      -           490,274
+r18   5           sign-off, release  +0.479      0        +0.055      0         0      25,474      489,209
 ====  ==========  =================  ==========  =======  ==========  ========  =====  ==========  ===========
 
 Rows r4, r5 and r7 on give sign-off's extracted figures (WNS and hold are the worst
 over the corners; DRC counts markers of the KLayout deck). Their stage-by-stage
-figures are in their records. ``runs/signoff.csv`` holds the figures of run r15, the release run of release 1.1, recorded by
-``make signoff RECORD=1``, and ``runs/stage_margins.csv`` the stage margins of r11 and r15.
+figures are in their records. ``runs/signoff.csv`` holds the figures of run r18, the release run of release 1.2, recorded by
+``make signoff RECORD=1``, and ``runs/stage_margins.csv`` the stage margins of r11, r15 and r18.
 
 Flow correlation and stage margins of every run that reached routing, from
 ``make check-rc-correlation`` and ``make check-stage-margins`` on its databases.
@@ -53,13 +56,21 @@ r9e   3.4%         +5.10%, +13.69%, 129              +1.214      +1.201      +0.
 r11   3.4%         +5.11%, +13.69%, 129              +1.211      +1.198      +0.209
 r12d  4.6%         +9.24%, +14.58%, 194              -           -           -
 r15   5.3%         +10.15%, +15.99%, 195             -0.334      -0.289      -0.431
+r16d  -            -                                 -0.409      -0.304      -0.515
+r16e  -            -                                 -0.483      -0.378      -0.433
+r17   -            -                                 -0.670      -0.496      -0.551
+r18   4.4%         +8.37%, +19.10%, 180              -0.207      -0.159      -0.206
 ====  ===========  ================================  ==========  ==========  ============
 
 Row r12 gives the global-route stage of r12d and its routed database before the ECO,
 where the ECO stage stopped (record of r12); r12d's margins were not measured, as it
 was not signed off. Runs r13 and r14 failed sign-off on faults of the new channel
 buffers and of the ECO stage (record of r15). From r12 on, the units are placed by
-band, and the stage WNS lie below sign-off's instead of above it.
+band, and the stage WNS lie below sign-off's instead of above it. From r16 on, the
+clock tree is the project's own (record of r16). Rows r16d, r16e and r17 give
+stage margins measured with the check's own script against each run's sign-off
+WNS (records of r16 and of r17 and r18). Row r16 gives r16d, routed and signed
+off in part (no DRC or LVS).
 
 The r4 margins were measured against the check's own extraction, not sign-off's
 report. The records of r6 (``r6_rc_correlation.rst``) and of r8 and r9 give the

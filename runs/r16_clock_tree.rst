@@ -199,7 +199,10 @@ and the placement (+0.3115 ns) 0.05 ns outside. Sign-off's binding paths read
 placement and at global route. Every stage now repairs to a 0.45 ns margin,
 the placement's repair included, so that each stage's worst paths come up
 to about 0.45 ns while sign-off's binding paths are left about as they are.
-The release run r17 is the first with that margin.
+Run r17 repaired to that margin and passed sign-off, but the stages then
+stood 0.50 to 0.67 ns below it, and release 1.2 rests on r18, with 0.2 ns of
+margin before and after global route, 0.40 ns at global route and less
+pre-tree uncertainty (*r17 and r18: release 1.2 from a clean checkout*).
 
 =============  ===========  ===========  ===========  ===========
 Stage          r16d WNS     margin       r16e WNS     margin

@@ -2,41 +2,63 @@
 
 `sk_flagger` is the RFI flagger of the pulsar and transient search back-end, between the channelizer (west) and the dedispersion engine (east). It takes one complex 8+8-bit sample per cycle in 528-slot frames, integrates the power of each of 512 channels over four frames, and tests spectral kurtosis over 16-frame blocks at five scales (1x1, 1x4, 2x2, 4x4 and 4x16 blocks by channels). Integrals covered by a flagged group are replaced by the channel's last clean mean, and every integral leaves exactly 64 frames plus 8 cycles after its last sample. The block is built flat on IHP SG13G2 at 115.5 MHz with ten SRAM macros.
 
-![Routed layout, run r15](doc/images/routed_small.png)
+![Routed layout, run r18](doc/images/routed_small.png)
 
-Release 1.1 is commit `8374c02`, built and checked by run r15 (`make signoff RECORD=1` from a clean checkout). It places every unit in its band, carries the nets between the bands through buffer pairs in the two channels of the middle macro row, and stitches the scan chains band by band. **The sign-off command passes on it** (`SIGNOFF PASS sk_flagger: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`), and eight of the project's ten own checks passed in the run. The crossing check failed on a fault of its own (it took the new channel diodes for functional loads); corrected in the next commit and run again on r15's databases, it passes. **The design is not signed off**, because one target of the specification that the project's own checks measure is still missed: the flow's estimated path delay correlates with extraction only to +10.15% on average (limit 5%). It is listed with its figures, cause and the attempts made in `signoff/pending`. The stage margins, open in release 1.0, are met. The RTL is frozen (see below).
+Release 1.2 is commit `797f66a`, built and checked by run r18 (`make signoff RECORD=1` from a clean checkout). It keeps release 1.1's floorplan and placement by band and replaces the stock clock tree by the project's own: registers clustered eight to a leaf, a copy of the clock gate for every group of up to 64 gated registers, and the macros clocked early from feed chains of their own. **The sign-off command passes on it** (`SIGNOFF PASS sk_flagger: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`), and every own check but one passed in the run. **The design is not signed off**, because one target of the specification that the project's own checks measure is still missed: the flow's estimated path delay correlates with extraction only to +8.37% on average (limit 5%). It is listed with its figures, cause and the attempts made in `signoff/pending`. The RTL is frozen (see below).
 
 ## Targets and results
 
-All figures are from run r15 at commit `8374c02` unless the row names another run; the records are in `runs/`.
+All figures are from run r18 at commit `797f66a` unless the row names another run; the records are in `runs/`.
 
 | Target (specification) | Measured | Status |
 | --- | --- | --- |
-| Core clock 8.658 ns at slow with 5% OCV and 0.26 ns setup uncertainty, both modes | setup slack +0.646 ns (func, slow, extracted) | met |
-| Hold at slow, typical and fast, 0.05 ns uncertainty | worst +0.034 ns over all corners and both modes; no delay cell on a macro DIN or BM pin | met |
+| Core clock 8.658 ns at slow with 5% OCV and 0.26 ns setup uncertainty, both modes | setup slack +0.479 ns (func, slow, extracted) | met |
+| Hold at slow, typical and fast, 0.05 ns uncertainty | worst +0.055 ns over all corners and both modes; no delay cell on a macro DIN or BM pin | met |
 | Slew, capacitance and fanout | electrical check 19 of 19 | met |
 | One input slot per cycle | `bench_samples_per_cycle` 1.0 | met |
 | Latency 33,792 to 33,804 cycles | 33,800 for every integral, on RTL and both netlists | met |
-| About 31,000 instances, corrected to 21,511 at the freeze (ceiling 43,000) | 21,501 at synthesis, 26,694 after the tree, repair and ECO | met |
+| About 31,000 instances, corrected to 21,511 at the freeze (ceiling 43,000) | 21,501 at synthesis, 25,474 after the tree, repair and ECO | met |
 | Outline 1.6:1 | die 2394.72 x 1496.88 um (3.5846 mm2, 1.600:1) | met |
-| Utilization 53% (the project's check: within 2.5 points) | 54.10% placed, 55.37% final | met |
+| Utilization 53% (the project's check: within 2.5 points) | 54.09% placed, 54.58% final | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | routing check passes; no TopMetal2 shape in the GDS | met |
-| Static IR drop 3% per rail | 0.080% (0.96 mV) on VSS and 0.078% (0.94 mV) on VDD at 51.9 mW on the workload | met |
+| Static IR drop 3% per rail | 0.18% (2.16 mV) on VDD and 0.11% (1.27 mV) on VSS at 48.4 mW on the workload | met |
 | DRC and LVS with the kit's decks | clean (density not checked; SRAM macros are black boxes) | met |
-| Macro clock ahead of the registers (R8): at least 0.8 ns at slow, 0.35 ns at fast, at most 1.2 ns at slow | 1.189 ns at slow, 0.449 ns at fast (mean over the macros, tree stage) | met |
-| Signals across the middle macro row only in its two channels, about 80 of them (the plan) | 147 functional crossings and 16 scan links, all in the channels, worst detour 37 um (the project's check allows 160) | met |
-| Per-layer wire capacitance within 8% of OpenRCX | Metal2 +5.3%, Metal3 +2.0%, Metal4 +2.1%, Metal5 +3.5% | met |
-| Estimated delay of 200 worst paths within 5% of extracted | mean +10.15%, worst +15.99%, 195 paths over 5% (global-route estimate) | **open** |
-| Stage margins (never more optimistic than sign-off, at most 5% of the period pessimistic) | placement -0.334, clock tree -0.289, global route -0.431 ns against sign-off's +0.646 ns | met |
+| Macro clock ahead of the registers (R8): at least 0.8 ns at slow, 0.35 ns at fast, at most 1.2 ns at slow | 1.115 to 1.185 ns at slow, 0.451 to 0.490 ns at fast (tree stage) | met |
+| Signals across the middle macro row only in its two channels, about 80 of them (the plan) | 147 functional crossings and 16 scan links, all in the channels, worst detour 32 um (the project's check allows 160) | met |
+| Per-layer wire capacitance within 8% of OpenRCX | Metal2 +4.3%, Metal3 +3.1%, Metal4 +4.4%, Metal5 -4.3% | met |
+| Estimated delay of 200 worst paths within 5% of extracted | mean +8.37%, worst +19.10%, 180 paths over 5% (global-route estimate; the placement estimate gives +3.61%, 60 over 5%) | **open** |
+| Stage margins (never more optimistic than sign-off, at most 5% of the period pessimistic) | placement -0.207, clock tree -0.159, global route -0.206 ns against sign-off's +0.479 ns | met |
 | Coverage 90% of lines and branches | 99.9% of lines, 99.3% of branches | met |
 | Mutants 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20) | met |
 | Equivalence, RTL against netlist, structure, crossings, gate simulation | pass | met |
 
-The figures of r15 are in `runs/signoff.csv` and `runs/stage_margins.csv`.
+Release 1.2 also had targets of its own for the clock tree and power, against release 1.1 (run r15):
+
+| Target (release 1.2) | r15 | r18 | Status |
+| --- | --- | --- | --- |
+| Mean register clock insertion at slow at most 2.5 ns | 3.554 ns | 2.157 ns | met |
+| Register skew at slow, every register, at most 0.45 ns | 0.794 ns | 0.326 ns | met |
+| Hold cells, tree + global route + ECO, at most 200 | 331 + 27 + 77 | 1 + 7 + 0 | met |
+| Clock network power at typical on the workload at most 6.0 mW (`make power-groups`) | 8.533 mW | 5.035 mW | met |
+| Total power on the workload at most 49.4 mW | 51.95 mW | 48.37 mW | met |
+| Wire length not above r15's | 1.8615 m | 1.8399 m | met |
+
+The figures of r18 are in `runs/signoff.csv` and `runs/stage_margins.csv`.
+
+## Release 1.2
+
+Release 1.2 is commit `797f66a`, run r18 (`runs/r17_r18_release.rst`). Run r18 passed the sign-off command, and `signoff run signoff/sk_flagger.toml --release` on the same build then gave `SIGNOFF PASS sk_flagger: 30 passed; not applicable: frozen, rebuilt, levels, faults` in 10.4 minutes, with the record of `runs/signoff.csv` compared. The path-delay correlation, which the project's own check measures, stays open, so release 1.2 is not signed off. The project's tree (`flow/clock_tree.tcl`, the trials in `runs/r16_clock_tree.rst`) took the mean insertion at slow from 3.55 to 2.16 ns and the skew from 0.79 to 0.33 ns, removed the 49 delay buffers and 297 dummy loads of the stock tree, and cut the hold cells from 435 to 8 and the clock network's power from 8.5 to 5.0 mW. An earlier attempt, r17, passed sign-off but left every stage more than 0.433 ns below it, since every stage repaired setup to 0.45 ns; r18 repairs to 0.2 ns (0.40 ns at global route) with 0.1 ns of pre-tree uncertainty for the new tree. The placement density stays at the band fill, 0.37: denser placements shortened the global-route wire by up to 12% but lost setup slack at placement and global route (plan, section Placement by band).
+
+Known limits of release 1.2:
+
+* The placement by band and the clock tree are written for the three macro columns of the five-scale block. At `NUM_SCALES` 3 the floorplan generator falls back to rows of mixed widths, and the placement by band then stops. The tree has not been built at three or four scales, where band B2 would need one upper level less and the macro lead could fall under its fast minimum (review finding D4).
+* The macros' data-pin hold at the fast corner is met by the lead alone for eight macros. The registers that write PYR_A and PYR_B (33 clock nets) still take their clock through a `buf_2`, since the lead scales like the tree and the window's 1.2 ns at slow allows only about 0.43 ns at fast.
+* The `scan_en` pin drives one gate copy's test enable through 1.26 mm of wire (0.146 pF at slow).
+* The mutation check's equivalence proof of mutant 31 can time out on a loaded machine (r13), which costs the 85% bar; see `tb/README.rst`.
 
 ## Release 1.1
 
-Release 1.1 is commit `8374c02`, run r15 (`runs/r15_release.rst`). Run r15 passed the sign-off command, and `signoff run signoff/sk_flagger.toml --release` on the same build then gave `SIGNOFF PASS sk_flagger: 30 passed; not applicable: frozen, rebuilt, levels, faults` in 8.4 minutes, with the record of `runs/signoff.csv` compared. The path-delay correlation, which the project's own check measures, stays open, so release 1.1 is not signed off. The placement by band took the nets that cross the middle macro row outside its channels from 150 to none, and the stage WNS from 1.2 ns more optimistic than sign-off to below it (`runs/r12_bands.rst`). Two earlier attempts, r13 and r14, failed sign-off on faults of the channel buffers and the ECO stage that are now fixed.
+Release 1.1 is commit `8374c02`, run r15, and it stays buildable from that commit (`runs/r15_release.rst`). Run r15 passed the sign-off command, and `signoff run signoff/sk_flagger.toml --release` on the same build then gave `SIGNOFF PASS sk_flagger: 30 passed; not applicable: frozen, rebuilt, levels, faults` in 8.4 minutes, with the record of `runs/signoff.csv` compared. The path-delay correlation, which the project's own check measures, stays open, so release 1.1 is not signed off. The placement by band took the nets that cross the middle macro row outside its channels from 150 to none, and the stage WNS from 1.2 ns more optimistic than sign-off to below it (`runs/r12_bands.rst`). Two earlier attempts, r13 and r14, failed sign-off on faults of the channel buffers and the ECO stage that are now fixed.
 
 Known limits of release 1.1:
 
@@ -73,7 +95,7 @@ The RTL is frozen at NUM_SCALES 5, with the cell area of run r4: 547,343 um2 of 
 | `tests/cases/` | bench vectors, generated by `make cases` from the model (not committed) |
 | `constraints/` | the SDC, read in `func`, `shift` and by the flow |
 | `flow/` | ORFS settings, hooks, the floorplan generator, power grid, cell lists, layer RC |
-| `scripts/` | the project's own checks and the clock-tree triage script |
+| `scripts/` | the project's own checks, the clock-tree triage and the power-by-group scripts |
 | `signoff/` | the sign-off configuration, the locked limits, the open items |
 | `doc/` | interface specification, design plan, review table, integration notes |
 | `runs/` | the runs table and a record of each run that decided something |
@@ -93,5 +115,6 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make flow` | every stage and the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode) in `build/handoff/` |
 | `make signoff` | the flow, the bench cases, `signoff run` on the routed database, and every own check (`check-*` in `scripts/checks.mk`); `RECORD=1` records the run in `runs/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make power-groups` | power at typical on the workload by group (clock network, registers, macros, other buffers, other logic) from the final database and the sign-off run's parasitics and activity, with the sign-off total beside it; `POWER_DATABASE` takes a stage's database with the placement estimate |
 
 `build/` may be a link to a folder elsewhere; nothing in it is committed.
