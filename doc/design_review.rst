@@ -277,8 +277,8 @@ to D6.
        macro is moved beside it, and each macro picks among the three taps
        of its own chain by measured delay at slow and fast. The crossing
        check counts signal nets only, by design, so the feeds do not fail it.
-     - ``make check-clock`` at every corner on the tree stage (r16d) and on
-       the final database (r18).
+     - ``make check-clock`` at every corner on the tree stage's database
+       (r16d, r18), and sign-off's clocks and hold checks (r18).
    * - D2
      - ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``, which the
        reviewer expected sign-off's constrained check to refuse.
