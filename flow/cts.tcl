@@ -47,7 +47,10 @@ proc register_means {} {
   set fast_arrivals {}
   foreach pin [all_registers -clock_pins] {
     if {[string match "*u_macro/*" [get_full_name $pin]]} continue
-    lappend slow_arrivals [get_property $pin arrival_max_rise]
+    # The spare flops' clock pins are tied and have no arrival.
+    set slow [get_property $pin arrival_max_rise]
+    if {![string is double -strict $slow] || abs($slow) > 1e3} continue
+    lappend slow_arrivals $slow
     lappend fast_arrivals [get_property $pin arrival_min_rise]
   }
   return [list [expr {[tcl::mathop::+ {*}$slow_arrivals] / [llength $slow_arrivals]}] \

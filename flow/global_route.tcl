@@ -10,9 +10,10 @@ set_global_routing_layer_adjustment Metal5 0.15
 # Channel wires free
 # The wire between the two buffers of a channel pair is held through placement and the tree.
 # Antenna repair must be able to put a diode on it (ODB-0373 on scan_out_7_channel in r12).
+# The spares' tie nets stay held.
 set released 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net isDoNotTouch]} {
+  if {[$net isDoNotTouch] && ![string match spare_* [$net getName]]} {
     $net setDoNotTouch 0
     incr released
   }

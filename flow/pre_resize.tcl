@@ -125,3 +125,5 @@ dict for {key loads} $groups {
   }
 }
 utl::info FLW 931 "tie cells: $removed removed, [dict size $groups] bins"
+
+source $::env(PROJECT_ROOT)/flow/spares.tcl

@@ -34,7 +34,10 @@ set late {}
 set early {}
 foreach pin [all_registers -clock_pins] {
   if {[string match "*u_macro/*" [get_full_name $pin]]} continue
-  lappend late [get_property $pin arrival_max_rise]
+  # The spare flops' clock pins are tied and have no arrival.
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e3} continue
+  lappend late $arrival
   lappend early [get_property $pin arrival_min_rise]
 }
 set late_mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]

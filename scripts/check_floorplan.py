@@ -308,7 +308,16 @@ def upstream_port(net):
 
 
 def check_scan(report, block):
-    scan_flops = [inst for inst in block.getInsts() if inst.findITerm("SCD") is not None]
+    # A free spare flop stays off the chains, its clock pin held by its cluster's tie cell.
+    # A spare flop that a change has put to use counts as a scan flop.
+    def free_spare(inst):
+        clock = inst.findITerm("CLK").getNet() if inst.findITerm("CLK") is not None else None
+        return (inst.getName().startswith("spare_") and clock is not None
+                and clock.getName().startswith(inst.getName().rsplit("_", 1)[0] + "_low_"))
+    spares = [inst for inst in block.getInsts() if inst.findITerm("SCD") is not None and free_spare(inst)]
+    if spares:
+        print("free spare flops: %d, not counted as scan flops" % len(spares))
+    scan_flops = [inst for inst in block.getInsts() if inst.findITerm("SCD") is not None and inst not in spares]
     enabled = [inst for inst in scan_flops if upstream_port(inst.findITerm("SCE").getNet()) == "scan_en"]
     report.check("scan flops", scan_flops and len(enabled) == len(scan_flops),
                  "%d scan flops, %d with SCE on scan_en" % (len(scan_flops), len(enabled)))

@@ -46,10 +46,22 @@ foreach inst [$block getInsts] {
 }
 
 # Register clock pins; clock gates belong to the tree
+# A free spare flop's clock pin is on its cluster's tie net and counts apart. Any other
+# register pin without a clock arrival fails the check.
 set register_pins {}
+set spare_pins 0
+set unclocked {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_property [get_cells -of_objects $pin] ref_name]
   if {[string match RM_IHPSG13_* $cell] || [string match sg13g2_*gcp* $cell]} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net ne "NULL" && [string match spare_c*_low_* [$net getName]]} {
+    incr spare_pins
+    continue
+  }
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    lappend unclocked [get_full_name $pin]
+  }
   lappend register_pins $pin
 }
 
@@ -77,10 +89,17 @@ proc summary {label pins times} {
   return $mean
 }
 
-set register_mean [summary "$corner registers" $register_pins [arrivals $register_pins]]
+set register_times [arrivals $register_pins]
+set register_mean [summary "$corner registers" $register_pins $register_times]
 set macro_mean [summary "$corner macro clock pins" $macro_pins [arrivals $macro_pins]]
+puts "$corner free spare flops: $spare_pins, clock pins on their tie nets"
 if {$register_mean eq {} || $macro_mean eq {} || [llength $macro_pins] == 0} {
   puts "CLOCK FAIL: no arrivals at $corner"
+  exit 1
+}
+if {[llength $unclocked] || [llength $register_times] != [llength $register_pins]} {
+  puts "CLOCK FAIL: [llength $unclocked] register clock pins off the clock nets ([lrange $unclocked 0 2]),\
+    [expr {[llength $register_pins] - [llength $register_times]}] without an arrival at $corner"
   exit 1
 }
 

@@ -39,6 +39,9 @@ set sides [dict create north {} south {}]
 set slews {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  # The spare flops' clock pins are tied and have no arrival.
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e3} continue
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   dict lappend sides [expr {$y >= $boundary ? "north" : "south"}] [get_property $pin arrival_max_rise]
   lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
