@@ -3,7 +3,7 @@
 # with about 1,100 registers across the north band, that took eight levels of buffers, and the
 # builder then padded every shallower branch to match it (r15: 3.55 ns of mean insertion at
 # slow). This tree is built from the registers upwards instead. Registers are clustered by
-# place, eight to a leaf buffer, leaves eight to a group, and groups eight to a node of the
+# place, seven to a leaf buffer, leaves eight to a group, and groups eight to a node of the
 # level above, so every register of a side lies the same number of stages below its root. A
 # gated group has its own copy of the clock gate at its centre, so that no gate drives
 # registers spread over a band.
@@ -195,7 +195,9 @@ set leaf_count 0
 dict for {source points} $sources {
   lassign $source gate side
   set leaf_nodes {}
-  foreach leaf [partition $points 8] {
+  # A leaf drives seven registers, so that a metal-only change can clock a spare flop from
+  # the leaf of the register that it copies without passing Liberty's fanout limit of 8.
+  foreach leaf [partition $points 7] {
     lassign [centre $leaf] x y
     set node [add_buffer leaf sg13g2_buf_4 $x $y [lmap point $leaf {lindex $point 0}]]
     lappend leaf_nodes $node
@@ -367,7 +369,7 @@ proc mean_arrival {pins} {
 set_propagated_clock [all_clocks]
 
 # Leaf size
-# A buf_4 leaf drives eight registers within a few tens of microns at half the power of a
+# A buf_4 leaf drives seven registers within a few tens of microns at half the power of a
 # buf_8. Where a cluster is spread wider, its clock pins would pass 150 ps at typical (r16:
 # 164 ps on the egress timestamp registers), so a leaf whose pins see more than 0.16 ns at
 # slow, about 0.1 ns at typical, becomes a buf_8.
@@ -426,3 +428,194 @@ for {set round 0} {$round < 4} {incr round} {
 }
 utl::info FLW 944 "clock tree: group means [format {%.3f to %.3f} [tcl::mathfunc::min {*}$means] $latest] ns at slow\
   after $group_pads group buffers"
+
+# Test enables of the gates
+# A gate copy took scan_en from the first scan-enable net found on its side, so in r18 one
+# copy hung on the pin's own net 1.26 mm away and others sat up to 13 buffers deep in the scan
+# flops' nets. Every gate's SCE now has a tree of its own from the scan_en pin, with a repeater
+# for every 400 um beyond the first. The north branch goes up the west channel, whose wire from
+# mouth to mouth cannot be shorter than the middle row, about 450 um.
+set ::enable_reach [expr {400 * $units}]
+set ::enable_index 0
+set enable_port_net [[$block findBTerm scan_en] getNet]
+
+proc add_enable_buffer {kind master x y sinks} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] test_enable_${kind}_$::enable_index]
+  set net [odb::dbNet_create $block test_enable_${kind}_net_$::enable_index]
+  incr ::enable_index
+  foreach iterm $sinks {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  [$inst findITerm X] connect $net
+  place $inst $x $y
+  lappend ::enable_buffers $inst
+  return [list [$inst findITerm A] $x $y]
+}
+
+# Repeaters from a node back to its driver at x y, set on the straight line as on the trunk
+proc repeat_toward {node x y} {
+  lassign $node pin node_x node_y
+  set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+  set stages [expr {int(ceil(double($distance) / $::enable_reach)) - 1}]
+  for {set stage $stages} {$stage >= 1} {incr stage -1} {
+    set fraction [expr {double($stage) / ($stages + 1)}]
+    lassign [free_point [expr {round($x + ($node_x - $x) * $fraction)}] \
+      [expr {round($y + ($node_y - $y) * $fraction)}]] repeater_x repeater_y
+    set node [add_enable_buffer repeater sg13g2_buf_4 $repeater_x $repeater_y [list [lindex $node 0]]]
+  }
+  return $node
+}
+
+# A leaf cluster wider than the reach is halved again
+proc enable_clusters {points capacity} {
+  set clusters {}
+  foreach cluster [partition $points $capacity] {
+    lassign [centre $cluster] x y
+    set reach 0
+    foreach point $cluster {
+      set reach [expr {max($reach, abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y))}]
+    }
+    if {$reach > $::enable_reach && [llength $cluster] > 1} {
+      lappend clusters {*}[enable_clusters $cluster [expr {([llength $cluster] + 1) / 2}]]
+    } else {
+      lappend clusters $cluster
+    }
+  }
+  return $clusters
+}
+
+proc enable_level {clusters kind master} {
+  set nodes {}
+  foreach cluster $clusters {
+    lassign [centre $cluster] x y
+    set sinks [lmap point $cluster {lindex [repeat_toward $point $x $y] 0}]
+    lappend nodes [add_enable_buffer $kind $master $x $y $sinks]
+  }
+  return $nodes
+}
+
+# A net that reaches back to the scan_en pin through buffers only
+proc from_scan_en {net} {
+  for {set level 0} {$level < 32 && $net ne "NULL"} {incr level} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+set enable_pins [dict create north {} south {}]
+set enable_old_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set iterm [$inst findITerm SCE]
+  if {![from_scan_en [$iterm getNet]]} continue
+  lappend enable_old_nets [[$iterm getNet] getName]
+  lassign [$iterm getAvgXY] found x y
+  dict lappend enable_pins [side_of $y] [list $iterm $x $y]
+}
+
+# Entries: the pin buffer for the south side, the north mouth of the west channel for the north
+set enable_pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+lassign [free_point [expr {([$enable_pin_box xMin] + [$enable_pin_box xMax]) / 2}] [$core yMin]] enable_x enable_y
+set mouths [dict get $floorplan placement mouths]
+lassign [dict get $floorplan placement channels west] channel_left channel_right
+set channel_x [expr {round(($channel_left + $channel_right) / 2 * $units)}]
+set north_y [expr {round([lindex [dict get $mouths west_north] 1] * $units)}]
+set south_y [expr {round([lindex [dict get $mouths west_south] 3] * $units)}]
+set entries [dict create south [list $enable_x $enable_y] north [list $channel_x $north_y]]
+
+# Leaves of up to six gates, then nodes of up to four
+# Global routing put three antenna diodes on one leaf net of eight gates in a trial, which
+# broke Liberty's fanout limit of 8, so a leaf leaves room for two or three.
+# A side's root stands at its node nearest the entry rather than at the centre, so that the
+# near gates are not reached through the far end of the band.
+set ::enable_buffers {}
+set enable_roots [dict create]
+dict for {side points} $enable_pins {
+  if {![llength $points]} continue
+  set nodes [enable_level [enable_clusters $points 6] leaf sg13g2_buf_2]
+  while {[llength $nodes] > 4} {
+    set nodes [enable_level [partition $nodes 4] node sg13g2_buf_4]
+  }
+  if {[llength $nodes] > 1} {
+    lassign [dict get $entries $side] entry_x entry_y
+    set distances [lmap node $nodes {expr {abs([lindex $node 1] - $entry_x) + abs([lindex $node 2] - $entry_y)}}]
+    lassign [lindex $nodes [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]] pin x y
+    set sinks [lmap node $nodes {lindex [repeat_toward $node $x $y] 0}]
+    set nodes [list [add_enable_buffer node sg13g2_buf_4 $x $y $sinks]]
+  }
+  dict set enable_roots $side [lindex $nodes 0]
+}
+
+# Trunks from the pin buffer, the north one through both mouths of the west channel
+set trunk_heads {}
+dict for {side root} $enable_roots {
+  if {$side eq "north"} {
+    set root [repeat_toward $root $channel_x $north_y]
+    set root [add_enable_buffer mouth sg13g2_buf_4 $channel_x $north_y [list [lindex $root 0]]]
+    set root [add_enable_buffer mouth sg13g2_buf_8 $channel_x $south_y [list [lindex $root 0]]]
+  }
+  lappend trunk_heads [lindex [repeat_toward $root $enable_x $enable_y] 0]
+}
+set enable_root [add_enable_buffer root sg13g2_buf_8 $enable_x $enable_y $trunk_heads]
+[lindex $enable_root 0] connect $enable_port_net
+
+# Scan-enable buffers that drove only gates
+set removed 0
+foreach name [lsort -unique $enable_old_nets] {
+  set net [$block findNet $name]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "FIRM"} break
+    set net [[$inst findITerm A] getNet]
+    odb::dbNet_destroy [$driver getNet]
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+
+# Enable buffer size
+# Each buffer grows until its sinks see at most 0.2 ns of slew at slow.
+set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set grown 0
+  foreach inst $::enable_buffers {
+    set worst 0.0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    set size [lsearch $sizes [[$inst getMaster] getName]]
+    if {$worst > 0.2 && $size < [llength $sizes] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $size+1]]
+      incr grown
+    }
+  }
+  if {!$grown} break
+}
+
+set longest 0
+foreach inst $::enable_buffers {
+  lassign [[$inst findITerm X] getAvgXY] found driver_x driver_y
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set longest [expr {max($longest, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+}
+utl::info FLW 947 "test enables: [llength [concat {*}[dict values $enable_pins]]] gates on\
+  [llength $::enable_buffers] buffers, longest wire [format %.0f [expr {double($longest) / $units}]] um,\
+  $removed scan-enable buffers removed"
