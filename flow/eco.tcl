@@ -50,8 +50,12 @@ foreach mode $modes {
 
 # Wire estimates for the nets that the repair changes
 # layer_rc.tcl scales only corners named slow and fast, so every scene gets nominal estimates.
+# The estimate must come before read_spef, which then replaces it on every net in the file.
+# The resizer estimates again only the nets that it changes, so every other net keeps its
+# extracted wires. Without an estimate it times a new net by its pin load alone (EST-0027).
 set ::env(CORNERS) $scenes
 source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
 
 # Extraction
 # extract_parasitics rewrites the wires of the database in memory into a form that the
@@ -298,6 +302,11 @@ foreach pin_name $capacitance_pins {
   [$buffer findITerm X] connect $buffered_net
   $buffer setLocation {*}[lrange [$iterm getAvgXY] 1 2]
   $buffer setPlacementStatus PLACED
+
+  # The resizer does not see edits made in the database, so both nets are estimated here
+  foreach edited [list $net $buffered_net] {
+    est::estimate_parasitic_net [get_nets [$edited getName]]
+  }
   utl::info FLW 967 "$pin_name: buffered"
   incr capacitance_index
 }
