@@ -55,7 +55,7 @@ STAGE_FILES_grt = $(addprefix $(FLOW_ROOT)/flow/,global_route.tcl report_stage.t
 STAGE_FILES_route =
 STAGE_FILES_eco = $(FLOW_ROOT)/flow/eco.tcl
 STAGE_FILES_finish = $(addprefix $(FLOW_ROOT)/flow/,report_stage.tcl save_route_images.tcl)
-STAGE_FILES_handoff = $(addprefix $(FLOW_ROOT)/flow/,write_views.tcl write_abstract.tcl)
+STAGE_FILES_handoff = $(addprefix $(FLOW_ROOT)/flow/,write_views.tcl write_abstract.tcl spare_list.py)
 
 $(STAMPS)/%.inputs: FORCE
 	@mkdir -p $(STAMPS)
@@ -153,7 +153,7 @@ pictures: finish
 	  convert $(FLOW_BUILD)/$$picture.png -colors 64 $(FLOW_ROOT)/runs/$(RUN)_$$picture.png || exit 1; \
 	done
 
-# Hand-off views: GDS, LEF, netlist, SPEF and Liberty by corner, SDC by mode
+# Hand-off views: GDS, LEF, netlist, SPEF and Liberty by corner, SDC by mode, and the spare cell list
 # Each corner's SPEF and Liberty come from a session that loads that corner alone, and the
 # Liberty from the constraints without their driving cells. That copy of the constraints
 # and the sessions' logs stay in logs/ beside the views.
@@ -170,6 +170,7 @@ $(STAMPS)/handoff.done: $(STAMPS)/handoff.inputs $(STAMPS)/finish.done
 	    SIGNOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF) || exit 1; \
 	done
 	cp $(FINAL_GDS) $(HANDOFF)/sk_flagger.gds
+	$(FLOW_PYTHON) $(FLOW_ROOT)/flow/spare_list.py --database $(FINAL_ODB) --output $(HANDOFF)/spares.csv
 	touch $@
 
 check-floorplan:

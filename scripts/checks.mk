@@ -12,7 +12,8 @@ CHECKS_SRAM_MODELS = $(foreach macro,$(CHECKS_MACROS),$(CHECKS_SRAM)/$(macro).v)
 
 .PHONY: checks check-reset-x check-scan-shift check-clock check-rc-correlation check-stage-margins check-no-topmetal2
 
-checks: check-crossings check-reset-x check-scan-shift check-clock check-rc-correlation check-stage-margins check-no-topmetal2
+checks: check-crossings check-reset-x check-scan-shift check-clock check-rc-correlation check-stage-margins check-no-topmetal2 \
+  check-spares
 
 # Four-state reset
 # The RTL's assertions see unknown enables before rst_n first falls, so their messages are
@@ -143,6 +144,20 @@ check-crossings:
 	  grep -q "^CROSSINGS PASS" $(CHECKS_BUILD)/crossings/$$name.log || failed=1; \
 	done; \
 	exit $$failed
+
+# Spare cells against the flow's placement plan
+SPARES_DATABASE = $(FINAL_ODB)
+SPARES_SITES = $(CHECKS_RESULTS)/spare_sites.json
+
+.PHONY: check-spares
+
+check-spares:
+	mkdir -p $(CHECKS_BUILD)/spares
+	$(CHECKS_OPENROAD_PYTHON) scripts/check_spares.py --database $(SPARES_DATABASE) --sites $(SPARES_SITES) \
+	  > $(CHECKS_BUILD)/spares/spares.log 2>&1; \
+	  status=$$?; grep -v "^\[INFO\|^\[WARNING ORD-0039" $(CHECKS_BUILD)/spares/spares.log; \
+	  grep -q "^CHECK-SPARES " $(CHECKS_BUILD)/spares/spares.log || echo "CHECK-SPARES FAIL: no verdict, status $$status"; \
+	  grep -q "^CHECK-SPARES PASS" $(CHECKS_BUILD)/spares/spares.log || status=1; exit $$status
 
 # Power by group at the typical corner, with the workload's activity
 # The sign-off run's SPEF belongs to the final database. Any other database, such as a stage's

@@ -1,0 +1,432 @@
+"""Spare cell clusters on a placed or final database: openroad -python check_spares.py --database DB"""
+
+import argparse
+import json
+import os
+import re
+import sys
+
+from openroad import Design, Tech
+
+KINDS = {
+    "flop": "sg13g2_sdfrbpq_1",
+    "mux2": "sg13g2_mux2_1",
+    "nand2": "sg13g2_nand2_1",
+    "inv": "sg13g2_inv_1",
+    "a21oi": "sg13g2_a21oi_1",
+    "nor2": "sg13g2_nor2_1",
+    "xnor2": "sg13g2_xnor2_1",
+    "buf": "sg13g2_buf_8",
+    "delay": "sg13g2_dlygate4sd3_1",
+}
+TIE_MASTERS = {"tie_low": "sg13g2_tielo", "tie_high": "sg13g2_tiehi"}
+SHARE_MIN = 0.015
+SHARE_MAX = 0.03
+REACH = 150.0
+TIE_LOADS = 8
+REGISTER_PREFIX = "sg13g2_sdfrbpq_"
+CLOCK_GATE = "sg13g2_slgcp_1"
+HELD_STATES = ("FIRM", "LOCKED", "FIXED")
+SUPPLY = ("POWER", "GROUND")
+SPARE_NAME = re.compile(r"^spare_(c\d+)_(\w+?)$")
+TIE_KIND = re.compile(r"^(tie_low|tie_high)_\d+$")
+LISTED = 10
+
+
+class Report:
+    def __init__(self):
+        self.failed = []
+
+    def check(self, name, passed, detail):
+        print("%-5s %-9s %s" % ("PASS" if passed else "FAIL", name, detail))
+        if not passed:
+            self.failed.append(name)
+
+    def finish(self):
+        if self.failed:
+            print("CHECK-SPARES FAIL: %s" % ", ".join(self.failed))
+            sys.exit(1)
+        print("CHECK-SPARES PASS")
+        sys.exit(0)
+
+
+def fail_now(reason):
+    print("CHECK-SPARES FAIL: %s" % reason)
+    sys.exit(1)
+
+
+def centre(inst, units):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2 / units, (box.yMin() + box.yMax()) / 2 / units)
+
+
+def signal_pins(inst, io_type):
+    return [iterm for iterm in inst.getITerms()
+            if iterm.getSigType() not in SUPPLY and iterm.getMTerm().getIoType() == io_type]
+
+
+def drivers(net):
+    return [iterm for iterm in net.getITerms() if iterm.getMTerm().getIoType() == "OUTPUT"]
+
+
+def loads(net):
+    return [iterm for iterm in net.getITerms() if iterm.getMTerm().getIoType() == "INPUT"]
+
+
+def pin_name(iterm):
+    return "%s/%s" % (iterm.getInst().getName(), iterm.getMTerm().getName())
+
+
+def shown(names):
+    names = sorted(names)
+    text = ", ".join(names[:LISTED])
+    return text + (" and %d more" % (len(names) - LISTED) if len(names) > LISTED else "")
+
+
+def connections(inst):
+    return " ".join("%s%s%s" % (iterm.getMTerm().getName(), "<" if iterm.getMTerm().getIoType() == "INPUT" else ">",
+                                iterm.getNet().getName() if iterm.getNet() else "open")
+                    for iterm in inst.getITerms() if iterm.getSigType() not in SUPPLY)
+
+
+def is_register(master):
+    return master.getName().startswith(REGISTER_PREFIX)
+
+
+def passes_through(inst, spares):
+    """Buffers and inverters carry a clock or a scan bit on; registers, macros and spares end it."""
+    master = inst.getMaster()
+    if inst.getName() in spares or master.isBlock() or is_register(master):
+        return False
+    return len(signal_pins(inst, "INPUT")) == 1
+
+
+def clock_network(block, port, spares):
+    """Nets from the clock port through buffers, inverters and clock gates, and the sinks reached."""
+    bterm = block.findBTerm(port)
+    if bterm is None or bterm.getNet() is None:
+        return None, None
+    nets = set()
+    sinks = {"register": 0, "macro": 0, "other": set()}
+    queue = [bterm.getNet()]
+    while queue:
+        net = queue.pop()
+        if net.getName() in nets:
+            continue
+        nets.add(net.getName())
+        for iterm in loads(net):
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            gate = master.getName() == CLOCK_GATE and iterm.getMTerm().getName() == "CLK"
+            if inst.getName() in spares:
+                continue
+            if gate or passes_through(inst, spares):
+                queue.extend(output.getNet() for output in signal_pins(inst, "OUTPUT") if output.getNet())
+            elif is_register(master) and iterm.getMTerm().getName() == "CLK":
+                sinks["register"] += 1
+            elif master.isBlock():
+                sinks["macro"] += 1
+            else:
+                sinks["other"].add(pin_name(iterm))
+    return nets, sinks
+
+
+def scan_network(block, spares):
+    """Nets at the registers' SCD and SCE pins and the scan ports, and back through buffers to their sources."""
+    queue = []
+    for inst in block.getInsts():
+        if inst.getName() in spares or not is_register(inst.getMaster()):
+            continue
+        for pin in ("SCD", "SCE"):
+            iterm = inst.findITerm(pin)
+            if iterm is not None and iterm.getNet() is not None:
+                queue.append(iterm.getNet())
+    for bterm in block.getBTerms():
+        if bterm.getName().startswith(("scan_in", "scan_out", "scan_en")) and bterm.getNet() is not None:
+            queue.append(bterm.getNet())
+    nets = set()
+    while queue:
+        net = queue.pop()
+        if net.getName() in nets:
+            continue
+        nets.add(net.getName())
+        for driver in drivers(net):
+            inst = driver.getInst()
+            if passes_through(inst, spares):
+                queue.extend(pin.getNet() for pin in signal_pins(inst, "INPUT") if pin.getNet())
+    return nets
+
+
+def read_spares(block):
+    spares = {}
+    ties = {}
+    for inst in block.getInsts():
+        match = SPARE_NAME.match(inst.getName())
+        if not match:
+            continue
+        cluster, kind = match.groups()
+        if kind in KINDS:
+            spares[inst.getName()] = {"inst": inst, "cluster": cluster, "kind": kind}
+        elif TIE_KIND.match(kind):
+            ties[inst.getName()] = {"inst": inst, "cluster": cluster, "kind": kind}
+    for entry in spares.values():
+        entry["used"] = [output for output in signal_pins(entry["inst"], "OUTPUT") if output.getNet() is not None]
+    return spares, ties
+
+
+def check_clusters(report, spares, ties, clusters, sites):
+    faults = []
+    for cluster, members in sorted(clusters.items()):
+        kinds = {entry["kind"]: entry["inst"].getMaster().getName() for entry in members}
+        missing = [kind for kind in KINDS if kind not in kinds]
+        wrong = ["%s is %s" % (kind, kinds[kind]) for kind in KINDS if kind in kinds and kinds[kind] != KINDS[kind]]
+        if missing:
+            faults.append("%s lacks %s" % (cluster, " ".join(missing)))
+        faults.extend("%s %s" % (cluster, text) for text in wrong)
+    for name, entry in ties.items():
+        master = entry["inst"].getMaster().getName()
+        expected = TIE_MASTERS[TIE_KIND.match(entry["kind"]).group(1)]
+        if master != expected:
+            faults.append("%s is %s" % (name, master))
+
+    # Cluster names are numbered from c00 without gaps, so a lost cluster shows.
+    numbers = sorted(int(name[1:]) for name in clusters)
+    gaps = sorted(set(range(max(numbers, default=-1) + 1)) - set(numbers))
+    if gaps:
+        faults.append("numbering has gaps at %s" % " ".join("c%02d" % number for number in gaps))
+
+    # Clusters and cells against the placement plan
+    if sites is not None:
+        present = {**{name: entry["inst"] for name, entry in spares.items()},
+                   **{name: entry["inst"] for name, entry in ties.items()}}
+        planned = set()
+        moved = []
+        for cluster in sites["clusters"]:
+            if cluster["name"] not in clusters:
+                faults.append("%s of the plan (%s) is missing" % (cluster["name"], cluster["reason"]))
+            for cell in cluster["cells"]:
+                name = "spare_%s_%s" % (cluster["name"], cell["kind"])
+                planned.add(name)
+                inst = present.get(name)
+                if inst is None:
+                    if cluster["name"] in clusters:
+                        faults.append("%s of the plan is missing" % name)
+                    continue
+                if tuple(inst.getLocation()) != (cell["x"], cell["y"]) or inst.getOrient() != cell["orient"]:
+                    moved.append(name)
+        extra = sorted(set(present) - planned)
+        if moved:
+            faults.append("%d cells off their planned site: %s" % (len(moved), shown(moved)))
+        if extra:
+            faults.append("%d cells not in the plan: %s" % (len(extra), shown(extra)))
+        plan_text = ", %d in the plan" % len(sites["clusters"])
+    else:
+        plan_text = ", no plan given"
+    report.check("clusters", not faults and clusters,
+                 "%d clusters%s, each with %s%s" % (len(clusters), plan_text, " ".join(KINDS),
+                                                    ("; " + "; ".join(faults[:LISTED])) if faults else ""))
+
+
+def check_ties(report, spares, ties, sites):
+    planned = {}
+    if sites is not None:
+        for tie, held in sites["ties"].items():
+            planned.update({(kind, pin): tie for kind, pin in held})
+    faults = []
+    for name, entry in sorted(spares.items()):
+        if entry["used"]:
+            continue
+        for iterm in signal_pins(entry["inst"], "INPUT"):
+            net = iterm.getNet()
+            pin = iterm.getMTerm().getName()
+            if net is None:
+                faults.append("%s/%s unconnected" % (name, pin))
+                continue
+            if net.isSpecial() or net.getSigType() in SUPPLY:
+                faults.append("%s/%s on supply net %s" % (name, pin, net.getName()))
+                continue
+            sources = [pin_name(driver) for driver in drivers(net)] + [bterm.getName() for bterm in net.getBTerms()]
+            owner = drivers(net)[0].getInst().getName() if len(sources) == 1 and drivers(net) else None
+            if owner not in ties or ties[owner]["cluster"] != entry["cluster"]:
+                faults.append("%s/%s on %s driven by %s" % (name, pin, net.getName(), " ".join(sources) or "nothing"))
+            elif planned and planned.get((entry["kind"], pin)) != ties[owner]["kind"]:
+                faults.append("%s/%s held by %s, planned %s" % (name, pin, owner, planned.get((entry["kind"], pin))))
+
+    # Tie fanout, and no load outside the tie's own cluster
+    worst = 0
+    for name, entry in sorted(ties.items()):
+        output = signal_pins(entry["inst"], "OUTPUT")
+        net = output[0].getNet() if output else None
+        if net is None:
+            continue
+        held = loads(net)
+        worst = max(worst, len(held))
+        if len(held) > TIE_LOADS:
+            faults.append("%s drives %d inputs" % (name, len(held)))
+        strangers = [pin_name(iterm) for iterm in held
+                     if spares.get(iterm.getInst().getName(), {}).get("cluster") != entry["cluster"]]
+        if strangers or net.getBTerms() or net.isSpecial() or net.getSigType() in SUPPLY:
+            faults.append("%s net %s also reaches %s" % (name, net.getName(),
+                                                         " ".join(strangers + [b.getName() for b in net.getBTerms()])
+                                                         or "the supply"))
+    report.check("ties", not faults,
+                 "every input of %d unused spares held by a tie of its own cluster, at most %d inputs a tie "
+                 "(largest %d)%s" % (sum(1 for entry in spares.values() if not entry["used"]), TIE_LOADS, worst,
+                                     ("; " + "; ".join(faults[:LISTED])) if faults else ""))
+
+
+def check_scan_and_clock(report, block, spares, ties, port):
+    scan = scan_network(block, set(spares))
+    faults = []
+    for name, entry in sorted(spares.items()):
+        # A used spare may read a register whose output also feeds the next scan input, so only its
+        # outputs are held to the scan rule.
+        pins = entry["used"] if entry["used"] else entry["inst"].getITerms()
+        for iterm in pins:
+            net = iterm.getNet()
+            if net is not None and iterm.getSigType() not in SUPPLY and net.getName() in scan:
+                faults.append("%s on scan net %s" % (pin_name(iterm), net.getName()))
+    report.check("scan", not faults and scan,
+                 "no spare pin on the %d scan nets (scan ports, SCD and SCE of the registers, back through "
+                 "buffers)%s" % (len(scan), ("; " + "; ".join(faults[:LISTED])) if faults else ""))
+
+    nets, sinks = clock_network(block, port, set(spares))
+    if nets is None:
+        report.check("clock", False, "no clock port %s or no net on it" % port)
+        return
+    # Registers clocked from outside the traced network mean the trace missed a cell type.
+    stray = []
+    for inst in block.getInsts():
+        if inst.getName() in spares or not is_register(inst.getMaster()):
+            continue
+        clock_pin = inst.findITerm("CLK")
+        if clock_pin is None or clock_pin.getNet() is None or clock_pin.getNet().getName() not in nets:
+            stray.append(inst.getName())
+    faults = ["registers clocked outside the traced network: %s" % shown(stray)] if stray else []
+    for name, entry in sorted({**spares, **ties}.items()):
+        for iterm in entry["inst"].getITerms():
+            net = iterm.getNet()
+            if net is not None and iterm.getSigType() not in SUPPLY and net.getName() in nets:
+                faults.append("%s on clock net %s" % (pin_name(iterm), net.getName()))
+    report.check("clock", not faults,
+                 "no spare or tie pin on the %d clock nets from %s (%d register and %d macro clock pins%s)%s"
+                 % (len(nets), port, sinks["register"], sinks["macro"],
+                    ", also %s" % shown(sinks["other"]) if sinks["other"] else "",
+                    ("; " + "; ".join(faults[:LISTED])) if faults else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--database", required=True)
+    parser.add_argument("--sites", help="the placement plan, spare_sites.json")
+    parser.add_argument("--clock-port", default="clk")
+    parser.add_argument("--reach", type=float, default=REACH)
+    args = parser.parse_args()
+
+    if not os.path.isfile(args.database) or os.path.getsize(args.database) == 0:
+        fail_now("database %s is missing or empty" % args.database)
+    sites = None
+    if args.sites:
+        try:
+            with open(args.sites) as handle:
+                sites = json.load(handle)
+        except (OSError, ValueError) as error:
+            fail_now("placement plan %s unreadable (%s)" % (args.sites, error))
+    tech = Tech()
+    design = Design(tech)
+    try:
+        design.readDb(args.database)
+    except Exception as error:
+        fail_now("database %s unreadable (%s)" % (args.database, error))
+    block = design.getBlock()
+    if block is None:
+        fail_now("database %s holds no block" % args.database)
+    units = block.getDbUnitsPerMicron()
+
+    spares, ties = read_spares(block)
+    registers = [inst for inst in block.getInsts() if is_register(inst.getMaster()) and inst.getName() not in spares]
+    if not spares:
+        fail_now("no spare cells in %s" % args.database)
+    if not registers:
+        fail_now("no registers in %s" % args.database)
+    clusters = {}
+    for entry in spares.values():
+        clusters.setdefault(entry["cluster"], []).append(entry)
+    print("database %s" % args.database)
+
+    # Spares by kind
+    print()
+    print("%-6s %-22s %6s %5s" % ("kind", "master", "spares", "used"))
+    for kind, master in KINDS.items():
+        members = [entry for entry in spares.values() if entry["kind"] == kind]
+        print("%-6s %-22s %6d %5d" % (kind, master, len(members), sum(1 for entry in members if entry["used"])))
+    print("%-6s %-22s %6d %5s" % ("ties", "sg13g2_tielo, tiehi", len(ties), "-"))
+
+    # Nearest cluster with a free spare flop for every register
+    free_flops = {entry["cluster"]: centre(entry["inst"], units) for entry in spares.values()
+                  if entry["kind"] == "flop" and not entry["used"]}
+    served = {cluster: [] for cluster in clusters}
+    distances = []
+    for inst in registers:
+        x, y = centre(inst, units)
+        if free_flops:
+            distance, cluster = min((abs(x - fx) + abs(y - fy), cluster) for cluster, (fx, fy) in free_flops.items())
+            served[cluster].append(distance)
+            distances.append((distance, inst.getName(), cluster))
+
+    # Spares by cluster
+    reasons = {cluster["name"]: cluster["reason"] for cluster in sites["clusters"]} if sites else {}
+    print()
+    print("%-7s %8s %8s %-5s %9s %8s  %-20s %s" % ("cluster", "flop x", "flop y", "kinds", "registers", "farthest",
+                                                 "reason", "used spares"))
+    for cluster, members in sorted(clusters.items()):
+        flop = [entry for entry in members if entry["kind"] == "flop"]
+        x, y = centre(flop[0]["inst"], units) if flop else (float("nan"), float("nan"))
+        used = ["%s (%s)" % (entry["kind"], connections(entry["inst"])) for entry in members if entry["used"]]
+        print("%-7s %8.1f %8.1f %d/%-3d %9d %8.1f  %-20s %s"
+              % (cluster, x, y, len({entry["kind"] for entry in members}), len(KINDS), len(served[cluster]),
+                 max(served[cluster], default=0.0), reasons.get(cluster, "-"), ", ".join(used) or "-"))
+    print()
+
+    report = Report()
+    check_clusters(report, spares, ties, clusters, sites)
+
+    standard = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.isFiller() or master.getType() in ("CORE_SPACER", "CORE_WELLTAP"):
+            continue
+        if "decap" in master.getName() or master.getName() in TIE_MASTERS.values():
+            continue
+        standard += 1
+    share = len(spares) / standard
+    report.check("share", SHARE_MIN <= share <= SHARE_MAX,
+                 "%d spares in %d standard cells, %.2f%% (%.1f%% to %.1f%%; fill, tap, decap and tie cells not counted)"
+                 % (len(spares), standard, 100 * share, 100 * SHARE_MIN, 100 * SHARE_MAX))
+
+    if distances:
+        worst = max(distances)
+        mean = sum(distance for distance, _, _ in distances) / len(distances)
+        beyond = sum(1 for distance, _, _ in distances if distance > args.reach)
+        report.check("distance", worst[0] <= args.reach,
+                     "%d registers to the nearest free spare flop: max %.1f um (%s, %s), mean %.1f um, "
+                     "%d beyond %.0f um" % (len(distances), worst[0], worst[1], worst[2], mean, beyond, args.reach))
+    else:
+        report.check("distance", False, "no free spare flop for %d registers" % len(registers))
+
+    check_ties(report, spares, ties, sites)
+    check_scan_and_clock(report, block, spares, ties, args.clock_port)
+
+    loose = []
+    for name, entry in sorted({**spares, **ties}.items()):
+        inst = entry["inst"]
+        if not inst.isDoNotTouch() or inst.getPlacementStatus() not in HELD_STATES:
+            loose.append("%s (%s%s)" % (name, inst.getPlacementStatus(), "" if inst.isDoNotTouch() else ", touchable"))
+    report.check("fixed", not loose,
+                 "%d spare and tie cells dont_touch and %s%s" % (len(spares) + len(ties), " or ".join(HELD_STATES),
+                                                                  ("; not: " + shown(loose)) if loose else ""))
+    report.finish()
+
+
+if __name__ == "__main__":
+    main()
