@@ -317,3 +317,81 @@ to D6.
      - minor
      - The plan and the tree stage's comments give the measured range.
      - This review.
+
+Release 1.3 adds spare cells and a route for metal-only changes (*Design plan of
+the spectral kurtosis RFI flagger*, section Spare cells). One reviewer of the
+change, with the requirements, the plan and the flow scripts that it names,
+reported the findings S1 to S7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Leaves of eight registers left at most 31 free clock slots in the
+       block (4,665 registers on 587 leaves). A change that copies a
+       register must clock the spare flop from that register's leaf, which
+       then drives nine sinks against Liberty's fanout limit of 8, and no
+       buffer can be added on metal alone.
+     - serious
+     - A leaf now takes seven registers, so every leaf has a free slot
+       (672 leaves in r19).
+     - The tree stage's log of r19 and r20, and the rehearsal r21, whose
+       spare flop is clocked from the copied register's leaf.
+   * - S2
+     - A spare flop that a change puts to use keeps its name and
+       ``dont_touch``, so the scan checks, which set spares aside by name,
+       would pass a functional flop that is on no chain.
+     - serious
+     - Open in part. The scan checks set aside only spare flops whose clock
+       pin is on their cluster's tie net, and ``make check-spares`` lists
+       every used spare. A change that adds state must link its flop into
+       a chain in the same patch. The rehearsal's copy is left off the
+       chains, since it copies a register that is on one.
+     - ``make check-spares`` on r21, and its record.
+   * - S3
+     - ``make check-clock`` dropped clock pins without a finite arrival and
+       judged only the macro offset, so a register whose clock pin lost its
+       net passed (its arrival reads 0).
+     - minor
+     - A register clock pin off the clock nets fails the check, and the
+       spare flops on their tie nets are counted apart.
+     - The failing run on a database with one clock pin cut, in the record
+       of r19.
+   * - S4
+     - Global routing released ``dont_touch`` on every net to free the
+       channel wires, the spares' tie nets too, so antenna repair could
+       put a diode on a tie net that already holds eight inputs.
+     - minor
+     - The spares' tie nets stay held.
+     - ``make check-spares`` on r20.
+   * - S5
+     - The plan gave ``make check-spares`` no limits and no bad input on
+       which it must fail.
+     - minor
+     - Its limits are the rows of the spare cell targets, and it was seen
+       to fail on databases with a spare input on a rail and with a cluster
+       removed.
+     - The failing runs in the record of r19.
+   * - S6
+     - Every cluster is needed for the 150 um reach of some register, so a
+       change that uses one cluster's flop leaves those registers without a
+       free spare flop within 150 um.
+     - minor
+     - The distance target holds for the release. ``make check-spares``
+       counts only free spare flops, so on a changed database it names the
+       registers that lost their reach.
+     - ``make check-spares`` on r21.
+   * - S7
+     - The requirements ask that every cell serve the function, and the
+       spares and their tie cells do not until a change uses them.
+     - minor
+     - That rule is read as one on the RTL, which stays as it was. The spares
+       are added by the flow after global placement, so that a change after
+       the base masks can be made on metal alone.
+     - This review.

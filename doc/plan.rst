@@ -631,9 +631,9 @@ Stage                  Cell                          Drives
 Trunk                  ``sg13g2_buf_16``             side roots and macro feeds, through a
                                                      repeater for every 800 um beyond the first
 Upper levels           ``sg13g2_buf_16``             up to eight nodes of the level below
-Group                  gate copy and ``buf_8``,      up to eight leaves (64 registers) of
+Group                  gate copy and ``buf_8``,      up to eight leaves (56 registers) of
                        or ``buf_8`` alone            one clock source
-Leaf                   ``sg13g2_buf_4``, or          up to eight registers
+Leaf                   ``sg13g2_buf_4``, or          up to seven registers
                        ``buf_8`` where the cluster
                        is spread
 =====================  ============================  ==========================================
@@ -664,7 +664,10 @@ straight line falls on one. The macros take their clock from feeds of their
 own (see Macro clock offset).
 
 Every cluster holds at most eight sinks, since Liberty's fanout limit of 8 binds
-clock nets too. A ``buf_4`` leaf drives eight registers within a few tens of
+clock nets too. A leaf takes seven registers, so that a metal-only change can
+clock a spare flop from the leaf of the register that it copies (see Spare
+cells). With eight a leaf, 556 or more of the 587 leaves of r18 were full. A
+``buf_4`` leaf drives its registers within a few tens of
 microns at half the power of a ``buf_8``. Where a cluster is spread wider, its
 clock pins would pass the 150 ps limit at typical (164 ps on the egress
 timestamp registers in r16), so a leaf whose pins see more than 0.16 ns at slow
@@ -1026,6 +1029,149 @@ straps and rails is then well under a millivolt, and sign-off measures the real
 figure from the workload's activity. Strap width and pitch are set by the
 array windows and by the Metal5 tracks that signals crossing the macros need,
 not by the drop.
+
+Spare cells
+-----------
+
+Once the base masks are made, a fix or a neighbour's request has to be made on
+metal alone, with cells that are already on the die. Release 1.3 therefore
+carries spare cells in clusters spread over both bands, and the flow has a
+scripted route for a metal-only change (see Metal-only changes).
+
+Content of a cluster
+~~~~~~~~~~~~~~~~~~~~
+
+A small fix most often needs a gate or two of the kinds that synthesis already
+uses, an inverter, a flop to retime or copy a register, a strong buffer for a
+long net and a delay cell for hold. The kinds are taken from the final netlist
+of release 1.2 (r18), where the listed cell is the most common of its group:
+
+=========  ==========================  ===================  ===========================
+Kind       Cell                        In r18's netlist     Typical use
+=========  ==========================  ===================  ===========================
+flop       ``sg13g2_sdfrbpq_1``        4,662                copy or retime a register
+inv        ``sg13g2_inv_1``            1,923                inversion, inverter pairs
+nand2      ``sg13g2_nand2_1``          3,216                gating, decode
+nor2       ``sg13g2_nor2_1``           2,121                gating, decode
+a21oi      ``sg13g2_a21oi_1``          1,773 (o21ai 1,128)  and-or terms, muxing
+xnor2      ``sg13g2_xnor2_1``          1,261 (xor2 772)     compare, parity, inversion
+mux2       ``sg13g2_mux2_1``           65                   select, bypass
+buf        ``sg13g2_buf_8``            252                  a long or heavy net
+delay      ``sg13g2_dlygate4sd3_1``    8                    hold
+=========  ==========================  ===================  ===========================
+
+NAND, NOR and XNOR with one input held also serve as inverters, so one
+inverter a cluster is enough. A cluster holds one of each kind, nine spares,
+and three tie cells, in two abutting rows of 28.8 and 20.6 um.
+
+Every spare input is held by one of its cluster's own tie cells, never straight
+by a rail, so that a change only moves a pin from the tie net to its new net.
+A tie drives at most eight inputs, since Liberty's fanout limit of 8 binds it
+too:
+
+================  ================================================================
+Tie               Holds
+================  ================================================================
+``tie_low_0``     the flop's D, SCD, SCE, CLK and RESET_B, and the mux's A0, A1, S
+``tie_high_0``    the NAND, the inverter and the and-or-invert
+``tie_low_1``     the NOR, the XNOR, the buffer and the delay cell
+================  ================================================================
+
+The spare flop's clock is held low and its reset asserted, so it never toggles
+and its output rests at 0. Its scan pins are held low and it is on no chain,
+because the chains are stitched before the spares exist and the chain checks
+count it apart. It is in no clock tree, because the tree is built from the
+clock nets and its clock pin is on a tie net. Spare outputs are left open.
+Every spare and tie cell is ``dont_touch`` and fixed (``FIRM``), and so are the
+tie nets, so the tree, every repair, the legalizer, fill and the ECO stage
+leave them where they are.
+
+Number and place
+~~~~~~~~~~~~~~~~
+
+A change that copies or retimes a register needs a spare flop close to it,
+so the number of clusters follows from the distance from a register to its
+nearest spare flop. The aim is 150 um (Manhattan, cell centres), a wire that a
+``buf_8`` or a flop output drives in well under 0.2 ns at slow.
+
+``flow/spare_sites.py`` sets the clusters on the global placement. It covers
+the registers with a lattice of diamonds whose half-diagonal is 140 um, so that
+every register lies within 140 um of its tile's centre, and takes the lattice
+offset with the fewest occupied tiles. The 10 um left to the target covers the
+moves of legalization, repair and the tree. Each tile's cluster then takes the
+site, among those that reach all its registers, with the least cell area in
+the 120 um around it, so that the change's wires find free routing above it.
+A tile whose centre falls on a macro is covered by the nearest sites instead,
+clusters that others make redundant are dropped, and every cluster moves to
+the site nearest to the farthest of its own registers, three times. A site
+must have two abutting rows free of macros and keep-outs by 6 um, and must lie
+40 um or more from the channel buffer pairs and 60 um or more from the clock
+pin, where the trunk starts. The trunk's repeaters and the macro feeds are
+placed later, by the tree stage, beside the macros, and the legalizer places
+them round the fixed clusters.
+
+Five more clusters stand at the likeliest places of a change, at the mean of
+the registers of each:
+
+* the configuration decode (``u_config``),
+* the mask unit's flag logic,
+* the status words of the egress in band B2,
+* the west ingress (``u_ingress``),
+* the east egress in band B1.
+
+On the placement of r19 (see the run record), this gives 71 clusters that
+cover the registers and the five above, 76 in all, with 684 spares. The spares
+add about 13,000 um\ :sup:`2` of cells, 0.4 points of utilization.
+
+Spare cell targets
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3 sets these targets, beside the specification's, which all stay met:
+
+===============================================  ===================  =========================
+Figure                                           Release 1.2 (r18)    Target
+===============================================  ===================  =========================
+spares, share of the final standard cells        0                    1.5% to 3%
+(tap, fill, decap and tie cells not counted)
+distance from every register to the nearest      none                 at most 150 um
+cluster with a spare flop
+kinds in every cluster                           none                 the nine above
+mean register insertion at slow                  2.157 ns             at most 2.5 ns
+register skew at slow                            0.326 ns             at most 0.45 ns
+hold cells                                       8                    at most 200
+clock network power                              5.035 mW             at most 6.0 mW
+total power                                      48.37 mW             at most 49.4 mW
+wire length                                      1.8399 m             at most 1.8615 m
+utilization, by the project's check              54.09% placed,       inside 53% +- 2.5
+                                                 54.58% final
+rehearsal of a metal-only change, sign-off       none                 SIGNOFF PASS
+with ``[frozen]`` keeping the base layers
+===============================================  ===================  =========================
+
+The measured figures of release 1.3 are in the README. ``make check-spares``
+reads the final database and reports the spares by kind and cluster, the share,
+the distance of every register to the nearest free spare flop, the ties of
+every spare input, and that no spare is on a chain or a clock net.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change starts from the routed database of a release and a patch file, which
+names the spares to use and the connections to make and cut. The change stage
+places, moves, adds and removes no cell. It reroutes the changed nets
+incrementally, repairs antenna faults by layer changes only, since the
+clusters hold no diodes, and writes the GDS and the views as a flow variant of
+its own. Sign-off then judges it with a configuration of its own, with the same
+limits, whose ``[frozen]`` section keeps the base layers, the placement, the
+clock tree, the ports, pins and outline of the release, with only a spare flop
+that the change clocks allowed to join the tree. The README gives the steps.
+
+A spare flop that copies or retimes a register takes its clock from the leaf
+of that register, which has a free slot, its reset from a reset net with a
+free load near it, and the data of the register. Its scan pins stay tied, so
+it is on no chain. A change that adds state, not a copy of a register, must
+link the flop into the nearest chain in the same patch (SCD from the chain,
+SCE from that chain's scan enable).
 
 Figures and their sources
 -------------------------
