@@ -49,9 +49,19 @@ foreach cluster [dict get $sites clusters] {
     }
     $net setDoNotTouch 1
   }
+}
+
+# Supply pins, before dont_touch, which global_connect leaves alone
+global_connect
+foreach cluster [dict get $sites clusters] {
   foreach cell [dict get $cluster cells] {
-    [$block findInst ${prefix}_[dict get $cell kind]] setDoNotTouch 1
+    set inst [$block findInst spare_[dict get $cluster name]_[dict get $cell kind]]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        utl::error FLW 983 "spares: [$inst getName]/[[$iterm getMTerm] getName] on no supply net"
+      }
+    }
+    $inst setDoNotTouch 1
   }
 }
-global_connect
 utl::info FLW 982 "spares: $spare_count spare cells in [llength [dict get $sites clusters]] clusters"

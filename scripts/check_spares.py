@@ -425,6 +425,19 @@ def main():
     report.check("fixed", not loose,
                  "%d spare and tie cells dont_touch and %s%s" % (len(spares) + len(ties), " or ".join(HELD_STATES),
                                                                   ("; not: " + shown(loose)) if loose else ""))
+
+    # Supply pins on the supply net of their kind
+    unpowered = []
+    for name, entry in sorted({**spares, **ties}.items()):
+        for iterm in entry["inst"].getITerms():
+            kind = iterm.getMTerm().getSigType()
+            if kind in SUPPLY:
+                net = iterm.getNet()
+                if net is None or net.getSigType() != kind:
+                    unpowered.append("%s/%s" % (name, iterm.getMTerm().getName()))
+    report.check("supply", not unpowered,
+                 "every supply pin of the %d spare and tie cells on a supply net of its kind%s"
+                 % (len(spares) + len(ties), ("; not: " + shown(unpowered)) if unpowered else ""))
     report.finish()
 
 
