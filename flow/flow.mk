@@ -175,3 +175,40 @@ $(STAMPS)/handoff.done: $(STAMPS)/handoff.inputs $(STAMPS)/finish.done
 
 check-floorplan:
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --database $(PLACED_ODB) --config $(FLOW_ROOT)/flow/config.mk
+
+# Metal-only change on the final database: make metal-change PATCH=flow/changes/NAME.patch
+# The change is a variant of its own beside base, with its own final database, GDS and views.
+METAL_CHANGE = metal_change
+METAL_CHANGE_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/sk_flagger/$(METAL_CHANGE)
+METAL_CHANGE_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/sk_flagger/$(METAL_CHANGE)
+METAL_CHANGE_HANDOFF = $(FLOW_ROOT)/build/$(METAL_CHANGE)/handoff
+
+.PHONY: metal-change signoff-metal-change
+metal-change: finish
+	test -f "$(PATCH)"
+	rm -rf $(METAL_CHANGE_RESULTS) $(METAL_CHANGE_LOGS) $(FLOW_BUILD)/reports/ihp-sg13g2/sk_flagger/$(METAL_CHANGE) \
+	  $(FLOW_BUILD)/objects/ihp-sg13g2/sk_flagger/$(METAL_CHANGE) $(METAL_CHANGE_HANDOFF)
+	mkdir -p $(METAL_CHANGE_LOGS) $(METAL_CHANGE_HANDOFF)/logs
+	date +%s > $(METAL_CHANGE_LOGS)/start_time
+	$(FLOW_ORFS) run FLOW_VARIANT=$(METAL_CHANGE) RUN_SCRIPT=$(FLOW_ROOT)/flow/metal_change.tcl \
+	  RUN_LOG_NAME_STEM=6_0_metal_change METAL_CHANGE_BASE=$(FINAL_ODB) METAL_CHANGE_PATCH=$(abspath $(PATCH))
+	$(FLOW_ORFS) FLOW_VARIANT=$(METAL_CHANGE) do-6_report do-gds
+	sed '/set_driving_cell/d' $(FLOW_ROOT)/constraints/sk_flagger.sdc > $(METAL_CHANGE_HANDOFF)/logs/views.sdc
+	for corner in slow typ fast; do \
+	  $(FLOW_ORFS) run FLOW_VARIANT=$(METAL_CHANGE) RUN_SCRIPT=$(FLOW_ROOT)/flow/write_views.tcl \
+	    LOG_DIR=$(METAL_CHANGE_HANDOFF)/logs RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
+	    VIEW_SDC=$(METAL_CHANGE_HANDOFF)/logs/views.sdc HANDOFF_DIR=$(METAL_CHANGE_HANDOFF) SIGNOFF_MODE= || exit 1; \
+	done
+	for mode in func shift; do \
+	  $(FLOW_ORFS) run FLOW_VARIANT=$(METAL_CHANGE) RUN_SCRIPT=$(FLOW_ROOT)/flow/write_abstract.tcl \
+	    LOG_DIR=$(METAL_CHANGE_HANDOFF)/logs RUN_LOG_NAME_STEM=views_$$mode SIGNOFF_MODE=$$mode \
+	    HANDOFF_DIR=$(METAL_CHANGE_HANDOFF) || exit 1; \
+	done
+	cp $(METAL_CHANGE_RESULTS)/6_final.gds $(METAL_CHANGE_HANDOFF)/sk_flagger.gds
+	echo "metal change $(PATCH): $$(( $$(date +%s) - $$(cat $(METAL_CHANGE_LOGS)/start_time) )) s to GDS and views" \
+	  | tee $(METAL_CHANGE_LOGS)/run_time.log
+
+# The bench, gate simulation, mutants and power read the generated cases.
+# RECORD=1 writes the change's row into runs/signoff.csv, which sign-off's record check compares.
+signoff-metal-change: cases
+	signoff run signoff/metal_change.toml -j 8 --out $(BUILD)/signoff/metal_change $(if $(RECORD),--record)

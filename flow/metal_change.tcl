@@ -1,0 +1,431 @@
+# Metal-only change: METAL_CHANGE_PATCH applied to METAL_CHANGE_BASE, written as this variant's 6_1_fill.odb
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set start_time [clock seconds]
+set patch_file $::env(METAL_CHANGE_PATCH)
+set base_odb $::env(METAL_CHANGE_BASE)
+set step_name 6_0_metal_change
+
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty $library
+}
+read_db $base_odb
+set block [ord::get_db_block]
+
+# Snapshots
+proc cell_snapshot {} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+      [$inst getPlacementStatus]]
+  }
+  return $cells
+}
+
+proc pin_snapshot {} {
+  set pins {}
+  foreach inst [$::block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      dict set pins [$inst getName]/[[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+  }
+  return $pins
+}
+
+set cells_before [cell_snapshot]
+set pins_before [pin_snapshot]
+
+# Spares and their tie cells
+# A spare is spare_cNN_KIND. Its tie cells (spare_cNN_tie_*) and their nets are never edited:
+# a spare input that leaves its tie net leaves the tie and its other loads as they were.
+proc is_tie_cell {name} {
+  return [string match spare_c*_tie_* $name]
+}
+
+proc is_spare {name} {
+  return [expr {[string match spare_c* $name] && ![is_tie_cell $name]}]
+}
+
+proc is_tie_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [is_tie_cell [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Patch
+# One command a line, # to the end of a line is a comment:
+#   net NAME              a new net
+#   connect INST PIN NET  the pin leaves its net, if any, for NET
+#   disconnect INST PIN   a spare's pin leaves its net
+proc patch_error {line_number message} {
+  utl::error FLW 990 "$::patch_file line $line_number: $message"
+}
+
+set channel [open $patch_file]
+set patch_lines [split [read $channel] \n]
+close $channel
+
+set new_nets {}
+set expected {}
+set line_number 0
+foreach line $patch_lines {
+  incr line_number
+  set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+  if {![llength $words]} continue
+  set arguments [lrange $words 1 end]
+  switch -- [lindex $words 0] {
+    net {
+      if {[llength $arguments] != 1} {
+        patch_error $line_number "net takes one name"
+      }
+      set net_name [lindex $arguments 0]
+      if {[$block findNet $net_name] ne "NULL" || [dict exists $new_nets $net_name]} {
+        patch_error $line_number "net $net_name exists already"
+      }
+      dict set new_nets $net_name $line_number
+    }
+    connect -
+    disconnect {
+      set command [lindex $words 0]
+      if {[llength $arguments] != ($command eq "connect" ? 3 : 2)} {
+        patch_error $line_number "$command takes [expr {$command eq "connect" ? "INST PIN NET" : "INST PIN"}]"
+      }
+      lassign $arguments inst_name pin_name net_name
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        patch_error $line_number "no instance $inst_name"
+      }
+      if {[is_tie_cell $inst_name]} {
+        patch_error $line_number "$inst_name is a tie cell, which a change leaves as it is"
+      }
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL"} {
+        patch_error $line_number "no pin $pin_name on $inst_name ([[$inst getMaster] getName])"
+      }
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        patch_error $line_number "$inst_name/$pin_name is a supply pin"
+      }
+      if {[dict exists $expected $inst_name/$pin_name]} {
+        patch_error $line_number "$inst_name/$pin_name is named twice"
+      }
+      set current [$iterm getNet]
+      if {$command eq "disconnect"} {
+        if {![is_spare $inst_name]} {
+          patch_error $line_number "$inst_name is not a spare: its pins can only move to another net"
+        }
+        if {$current eq "NULL"} {
+          patch_error $line_number "$inst_name/$pin_name is not connected"
+        }
+        dict set expected $inst_name/$pin_name ""
+        continue
+      }
+      set net [$block findNet $net_name]
+      if {$net eq "NULL" && ![dict exists $new_nets $net_name]} {
+        patch_error $line_number "no net $net_name"
+      }
+      if {$net ne "NULL" && ([$net isSpecial] || [$net getSigType] in {POWER GROUND})} {
+        patch_error $line_number "$net_name is a supply net"
+      }
+      if {$net ne "NULL" && [is_tie_net $net]} {
+        patch_error $line_number "$net_name is a spare tie net, which takes no new load"
+      }
+      if {$current ne "NULL" && [$current getName] eq $net_name} {
+        patch_error $line_number "$inst_name/$pin_name is on $net_name already"
+      }
+      if {![is_spare $inst_name] && $current eq "NULL"} {
+        patch_error $line_number "$inst_name is not a spare and $pin_name is not connected: only a move to another net is allowed"
+      }
+      dict set expected $inst_name/$pin_name $net_name
+    }
+    create - delete - remove - move - place - resize - swap - size {
+      patch_error $line_number "[lindex $words 0]: a metal-only change creates, deletes, moves and resizes no cell"
+    }
+    default {
+      patch_error $line_number "unknown command [lindex $words 0]"
+    }
+  }
+}
+if {![dict size $expected]} {
+  utl::error FLW 991 "$patch_file changes no connection"
+}
+dict for {net_name line_number} $new_nets {
+  if {$net_name ni [dict values $expected]} {
+    patch_error $line_number "new net $net_name gets no pin"
+  }
+}
+
+# Global route, with the capacities of the global-route stage
+source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+
+# Connections
+# The spares and their tie nets are dont_touch, which odb enforces on every connect and
+# disconnect. The flag is lifted for each edit and set again after it.
+set touched {}
+dict for {net_name line_number} $new_nets {
+  odb::dbNet_create $block $net_name
+}
+dict for {pin_name net_name} $expected {
+  set iterm [$block findITerm $pin_name]
+  set inst [$iterm getInst]
+  set old_net [$iterm getNet]
+  set net [expr {$net_name eq "" ? "NULL" : [$block findNet $net_name]}]
+  set held {}
+  foreach object [list $inst $old_net $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  if {$old_net ne "NULL"} {
+    dict set touched [$old_net getName] $old_net
+    $iterm disconnect
+  }
+  if {$net ne "NULL"} {
+    $iterm connect $net
+    dict set touched $net_name $net
+  }
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+  utl::info FLW 992 "$pin_name: [expr {$old_net eq "NULL" ? "unconnected" : [$old_net getName]}] to\
+    [expr {$net_name eq "" ? "unconnected" : $net_name}]"
+}
+
+# Every changed net keeps one driver, and every input of a changed cell stays connected
+dict for {net_name net} $touched {
+  set drivers 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  if {$drivers == 0 && $loads == 0} {
+    utl::error FLW 993 "net $net_name is left without pins"
+  }
+  if {$drivers != 1} {
+    utl::error FLW 994 "net $net_name has $drivers drivers and $loads loads"
+  }
+  if {[is_tie_net $net] && $loads == 0} {
+    utl::warn FLW 995 "tie net $net_name is left without loads"
+  }
+}
+foreach pin_name [dict keys $expected] {
+  set inst [[$block findITerm $pin_name] getInst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      utl::error FLW 996 "[$inst getName]/[[$iterm getMTerm] getName] is left unconnected"
+    }
+  }
+}
+
+# Fanout of the changed nets
+# Without the modes' constraints the base shows misses that sign-off does not report
+# (fanout14150/X with 10 loads in release 1.2), so only drivers on changed nets count.
+utl::teeStringBegin
+report_check_types -max_fanout -violators
+set fanout_report [utl::teeStringEnd]
+foreach pin_name [regexp -all -inline -line {^\S+(?=\s+\d+\s+\d+.*\(VIOLATED\))} $fanout_report] {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+  if {$net ne "" && [dict exists $touched [[sta::sta_to_db_net $net] getName]]} {
+    utl::error FLW 997 "$pin_name: the change breaks the fanout limit"
+  }
+}
+
+# Route the changed nets
+set rerouted 0
+dict for {net_name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "nets rerouted $rerouted: [lsort [dict keys $touched]]"
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${step_name}_congestion.rpt
+
+# Antennas by layer change only
+# The clusters hold no diodes and nothing may be placed. repair_antennas inserts jumpers only
+# while no net in the block has detailed wires, so on this database it checks the new global
+# routes and changes nothing.
+log_cmd repair_antennas -jumper_only
+
+set route_options {}
+append_env_var route_options dbProcessNode -db_process_node 1
+append_env_var route_options OR_SEED -or_seed 1
+append_env_var route_options OR_K -or_k 1
+append_env_var route_options VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_options VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_options DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_options REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_options DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_options -verbose 1 -drc_report_iter_step 5 -output_drc $::env(REPORTS_DIR)/${step_name}_drc.rpt
+log_cmd detailed_route {*}$route_options
+
+# Antennas after the detailed route
+# The router also rips up and redraws neighbours of the changed nets, and one of those can
+# come back over the antenna ratio (net14201 of the release 1.2 database, 239.9 on Metal3
+# against 200). Such a net loses its wires and is routed again from its guides, which
+# gives it another layer assignment.
+set antenna_report $::env(REPORTS_DIR)/${step_name}_antennas.log
+set antenna_violations [check_antennas -report_file $antenna_report]
+for {set round 1} {$antenna_violations && $round <= 3} {incr round} {
+  set channel [open $antenna_report]
+  set antenna_nets {}
+  foreach {line net_name} [regexp -all -inline -line {^Net: (\S+)} [read $channel]] {
+    lappend antenna_nets $net_name
+  }
+  close $channel
+  utl::warn FLW 988 "antenna round $round: routing $antenna_nets again"
+  foreach net_name $antenna_nets {
+    set net [$block findNet $net_name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  log_cmd detailed_route {*}$route_options
+  set antenna_violations [check_antennas -report_file $antenna_report]
+}
+set route_violations [drt::detailed_route_num_drvs]
+puts "antenna violations $antenna_violations"
+puts "routing violations $route_violations"
+
+# Pins that the new wires miss
+# The router counts no open. On the trial build it left A_DOUT[62] of u_pyramid.u_pyr_b.u_macro,
+# one of that macro's 157 pins off the routing grid (DRT-0418), without a wire and reported no
+# violation. Every pin of a changed net must therefore touch a shape of its wire on the pin's
+# own layer.
+proc wire_boxes {net} {
+  set boxes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $boxes
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {![$shape isVia]} {
+        lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] x y
+      foreach box [$via getBoxes] {
+        lappend boxes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc touches {boxes layer x0 y0 x1 y1} {
+  foreach box $boxes {
+    lassign $box box_layer box_x0 box_y0 box_x1 box_y1
+    if {$box_layer eq $layer && $box_x0 <= $x1 && $box_x1 >= $x0 && $box_y0 <= $y1 && $box_y1 >= $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set open_pins {}
+dict for {net_name net} $touched {
+  set boxes [wire_boxes $net]
+  foreach iterm [$net getITerms] {
+    set reached 0
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[touches $boxes $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]} {
+        set reached 1
+        break
+      }
+    }
+    if {!$reached} {
+      lappend open_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set reached 0
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[touches $boxes [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+          set reached 1
+        }
+      }
+    }
+    if {!$reached} {
+      lappend open_pins [$bterm getName]
+    }
+  }
+}
+puts "open pins on changed nets [llength $open_pins] $open_pins"
+
+# Nothing placed, moved or resized, and only the patch's connections changed
+set cells_after [cell_snapshot]
+set cell_changes 0
+dict for {inst_name cell} $cells_before {
+  if {![dict exists $cells_after $inst_name]} {
+    utl::warn FLW 998 "$inst_name removed"
+    incr cell_changes
+  } elseif {[dict get $cells_after $inst_name] ne $cell} {
+    utl::warn FLW 998 "$inst_name changed from $cell to [dict get $cells_after $inst_name]"
+    incr cell_changes
+  }
+}
+dict for {inst_name cell} $cells_after {
+  if {![dict exists $cells_before $inst_name]} {
+    utl::warn FLW 998 "$inst_name added"
+    incr cell_changes
+  }
+}
+set pins_after [pin_snapshot]
+set pin_changes 0
+dict for {pin_name net_name} $pins_after {
+  if {![dict exists $pins_before $pin_name]} continue
+  set planned [expr {[dict exists $expected $pin_name] ? [dict get $expected $pin_name] : [dict get $pins_before $pin_name]}]
+  if {$net_name ne $planned} {
+    utl::warn FLW 999 "$pin_name is on '$net_name', the patch gives '$planned'"
+    incr pin_changes
+  }
+}
+puts "cells added, removed, moved or resized $cell_changes"
+puts "pins off the patch $pin_changes"
+
+if {$cell_changes || $pin_changes || $antenna_violations || $route_violations || [llength $open_pins]
+    || ![design_is_routed]} {
+  write_db $::env(RESULTS_DIR)/${step_name}-failed.odb
+  utl::error FLW 989 "metal change failed: $cell_changes cells changed, $pin_changes pins off the patch,\
+    $antenna_violations antenna and $route_violations routing violations, [llength $open_pins] open pins"
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+foreach sdc {6_1_fill.sdc 6_final.sdc} {
+  file copy -force [file rootname $base_odb].sdc $::env(RESULTS_DIR)/$sdc
+}
+puts "metal change routed in [expr {[clock seconds] - $start_time}] s"
