@@ -86,8 +86,16 @@ def main():
         print("chain %d: %d flops, %s to %s" % (chain, len(flops), flops[0].getName(), flops[-1].getName()))
         lines.append("%d %d\n" % (chain, len(flops)))
 
-    scan_flops = sum(1 for inst in block.getInsts() if inst.findITerm("SCD") is not None)
-    print("scan flops: %d, %d of them on chains" % (scan_flops, on_chains))
+    # A free spare flop stays off the chains, its clock pin held by its cluster's tie cell.
+    # A spare flop that a change has put to use counts as a scan flop.
+    def free_spare(inst):
+        clock = inst.findITerm("CLK").getNet() if inst.findITerm("CLK") is not None else None
+        return (inst.getName().startswith("spare_") and clock is not None
+                and clock.getName().startswith(inst.getName().rsplit("_", 1)[0] + "_low_"))
+
+    spares = sum(1 for inst in block.getInsts() if inst.findITerm("SCD") is not None and free_spare(inst))
+    scan_flops = sum(1 for inst in block.getInsts() if inst.findITerm("SCD") is not None and not free_spare(inst))
+    print("scan flops: %d, %d of them on chains; free spare flops: %d, not counted" % (scan_flops, on_chains, spares))
     if on_chains != scan_flops:
         failures += 1
 
