@@ -349,11 +349,14 @@ reported the findings S1 to S7.
        would pass a functional flop that is on no chain.
      - serious
      - Open in part. The scan checks set aside only spare flops whose clock
-       pin is on their cluster's tie net, and ``make check-spares`` lists
-       every used spare. A change that adds state must link its flop into
-       a chain in the same patch. The rehearsal's copy is left off the
-       chains, since it copies a register that is on one.
-     - ``make check-spares`` on r21, and its record.
+       pin is on their cluster's tie net, so a used one counts as a scan
+       flop, and ``make check-spares`` lists every used spare. A change that
+       adds state must link its flop into a chain in the same patch. The
+       rehearsal's copy is left off the chains, since it copies a register
+       that is on one.
+     - ``make check-spares`` and the scan check's script on r21, which list
+       the copy and count it off the chains (4,666 scan flops, 4,665 on
+       chains), in the record of r20 and r21.
    * - S3
      - ``make check-clock`` dropped clock pins without a finite arrival and
        judged only the macro offset, so a register whose clock pin lost its
@@ -386,7 +389,8 @@ reported the findings S1 to S7.
      - The distance target holds for the release. ``make check-spares``
        counts only free spare flops, so on a changed database it names the
        registers that lost their reach.
-     - ``make check-spares`` on r21.
+     - ``make check-spares`` on r21: 92 registers beyond 150 um of a free
+       spare flop, the farthest 237.3 um.
    * - S7
      - The requirements ask that every cell serve the function, and the
        spares and their tie cells do not until a change uses them.

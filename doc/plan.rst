@@ -1159,9 +1159,10 @@ Metal-only changes
 A change starts from the routed database of a release and a patch file, which
 names the spares to use and the connections to make and cut. The change stage
 places, moves, adds and removes no cell. It reroutes the changed nets
-incrementally, repairs antenna faults by layer changes only, since the
-clusters hold no diodes, and writes the GDS and the views as a flow variant of
-its own. Sign-off then judges it with a configuration of its own, with the same
+incrementally, and repairs an antenna fault without a new cell, since the
+clusters hold no diodes: the net is routed again from its guides, up to three
+times, and the stage fails if the fault stays. It writes the GDS and the views
+as a flow variant of its own. Sign-off then judges it with a configuration of its own, with the same
 limits, whose ``[frozen]`` section keeps the base layers, the placement, the
 clock tree, the ports, pins and outline of the release, with only a spare flop
 that the change clocks allowed to join the tree. The README gives the steps.

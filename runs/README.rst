@@ -30,12 +30,16 @@ r15   5           sign-off, release  +0.646      0        +0.034      0         
 r16   5           route, partial     +0.720      0        +0.058      0         -      -           -
 r17   5           sign-off           +0.951      0        +0.053      0         0      -           490,274
 r18   5           sign-off, release  +0.479      0        +0.055      0         0      25,474      489,209
+r19   5           sign-off, part     +0.736      0        +0.054      0         -      26,537      -
+r19b  5           sign-off, part     +0.693      0        +0.054      0         -      26,532      505,930
+r20   5           sign-off, release  +0.693      0        +0.054      0         0      26,532      505,929
+r21   5           metal-only change  +0.693      0        +0.054      0         0      26,532      505,929
 ====  ==========  =================  ==========  =======  ==========  ========  =====  ==========  ===========
 
 Rows r4, r5 and r7 on give sign-off's extracted figures (WNS and hold are the worst
 over the corners; DRC counts markers of the KLayout deck). Their stage-by-stage
-figures are in their records. ``runs/signoff.csv`` holds the figures of run r18, the release run of release 1.2, recorded by
-``make signoff RECORD=1``, and ``runs/stage_margins.csv`` the stage margins of r11, r15 and r18.
+figures are in their records. ``runs/signoff.csv`` holds the figures of run r20, the release run of release 1.3, and of the change r21, recorded by
+``make signoff RECORD=1``, and ``runs/stage_margins.csv`` the stage margins of r11, r15, r18 and r20.
 
 Flow correlation and stage margins of every run that reached routing, from
 ``make check-rc-correlation`` and ``make check-stage-margins`` on its databases.
@@ -60,6 +64,9 @@ r16d  -            -                                 -0.409      -0.304      -0.
 r16e  -            -                                 -0.483      -0.378      -0.433
 r17   -            -                                 -0.670      -0.496      -0.551
 r18   4.4%         +8.37%, +19.10%, 180              -0.207      -0.159      -0.206
+r19   -            -                                 -0.536      -0.376      -0.370
+r19b  -            -                                 -0.200      -0.223      -0.413
+r20   4.7%         +9.30%, +22.29%, 179              -0.200      -0.223      -0.413
 ====  ===========  ================================  ==========  ==========  ============
 
 Row r12 gives the global-route stage of r12d and its routed database before the ECO,
@@ -70,7 +77,10 @@ band, and the stage WNS lie below sign-off's instead of above it. From r16 on, t
 clock tree is the project's own (record of r16). Rows r16d, r16e and r17 give
 stage margins measured with the check's own script against each run's sign-off
 WNS (records of r16 and of r17 and r18). Row r16 gives r16d, routed and signed
-off in part (no DRC or LVS).
+off in part (no DRC or LVS). From r19 on, the block carries spare cells (record
+of r19), and rows r19 and r19b were signed off for timing, power and routing
+only. Row r21 is the metal-only change on r20's layout, signed off with its own
+configuration (record of r20 and r21).
 
 The r4 margins were measured against the check's own extraction, not sign-off's
 report. The records of r6 (``r6_rc_correlation.rst``) and of r8 and r9 give the

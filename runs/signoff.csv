@@ -2,16 +2,32 @@ name,figure,value
 sk_flagger,bench_cycles,135700
 sk_flagger,bench_latency_cycles,33800
 sk_flagger,bench_samples_per_cycle,1
-sk_flagger,cell_area_um2,489209
+sk_flagger,cell_area_um2,505929
 sk_flagger,core_area_um2,3.44179e+06
 sk_flagger,die_area_um2,3.58461e+06
-sk_flagger,excepted_endpoints,8500
+sk_flagger,excepted_endpoints,8542
 sk_flagger,exceptions,6
-sk_flagger,hold_slack_ns,0.055072
+sk_flagger,hold_slack_ns,0.054152
 sk_flagger,max_delays_ns,29.1948
 sk_flagger,period_ns,8.658
-sk_flagger,power_mw,48.367
-sk_flagger,setup_slack_ns,0.478567
+sk_flagger,power_mw,48.7417
+sk_flagger,setup_slack_ns,0.692926
 sk_flagger,synth_cells,21501
-sk_flagger,timed_endpoints,28125
-sk_flagger,wire_length_um,1.83994e+06
+sk_flagger,timed_endpoints,28154
+sk_flagger,wire_length_um,1.84901e+06
+metal_change,bench_cycles,135700
+metal_change,bench_latency_cycles,33800
+metal_change,bench_samples_per_cycle,1
+metal_change,cell_area_um2,505929
+metal_change,core_area_um2,3.44179e+06
+metal_change,die_area_um2,3.58461e+06
+metal_change,excepted_endpoints,8544
+metal_change,exceptions,6
+metal_change,hold_slack_ns,0.054151
+metal_change,max_delays_ns,29.1948
+metal_change,period_ns,8.658
+metal_change,power_mw,48.7501
+metal_change,setup_slack_ns,0.692926
+metal_change,synth_cells,21501
+metal_change,timed_endpoints,28158
+metal_change,wire_length_um,1.84938e+06

@@ -1,7 +1,7 @@
 include = "signoff/sk_flagger.limits.toml"
 design = "design.json"
 # As for the block: equivalence and the decks run long on ten macros and about 30,000 cells.
-patience = 15
+patience = 10
 
 # The change is judged against the synthesized netlist of its base, whose function it keeps.
 [files]

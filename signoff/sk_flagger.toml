@@ -1,10 +1,11 @@
 include = "signoff/sk_flagger.limits.toml"
 design = "design.json"
 # Equivalence and the decks run long on a block of ten macros and about 30,000 cells. The
-# mutation check's equivalence proofs need the longer time-out too: the proof of mutant 31
-# (out_flag never reset) takes 11.5 s of CPU on a quiet machine, and under the sign-off's own
-# load it ran past the 13 s that 10 allowed (r20's first sign-off), which cost the bar.
-patience = 15
+# mutation check's equivalence proofs needed the longer time-out too: at 6, a proof of mutant 31
+# (out_flag never reset) finished in one CI run and not in the next, which cost the bar.
+# Its last step has a CPU limit of 13 s that patience does not raise (r20: the same at 10 and
+# 15). It takes 11.5 s on an idle machine and ran past 13 s with other runs beside it.
+patience = 10
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/sk_flagger/base/1_2_yosys.v"

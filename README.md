@@ -2,48 +2,78 @@
 
 `sk_flagger` is the RFI flagger of the pulsar and transient search back-end, between the channelizer (west) and the dedispersion engine (east). It takes one complex 8+8-bit sample per cycle in 528-slot frames, integrates the power of each of 512 channels over four frames, and tests spectral kurtosis over 16-frame blocks at five scales (1x1, 1x4, 2x2, 4x4 and 4x16 blocks by channels). Integrals covered by a flagged group are replaced by the channel's last clean mean, and every integral leaves exactly 64 frames plus 8 cycles after its last sample. The block is built flat on IHP SG13G2 at 115.5 MHz with ten SRAM macros.
 
-![Routed layout, run r18](doc/images/routed_small.png)
+![Routed layout, run r20](doc/images/routed_small.png)
 
-Release 1.2 is commit `797f66a`, built and checked by run r18 (`make signoff RECORD=1` from a clean checkout). It keeps release 1.1's floorplan and placement by band and replaces the stock clock tree by the project's own: registers clustered eight to a leaf, a copy of the clock gate for every group of up to 64 gated registers, and the macros clocked early from feed chains of their own. **The sign-off command passes on it** (`SIGNOFF PASS sk_flagger: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`), and every own check but one passed in the run. **The design is not signed off**, because one target of the specification that the project's own checks measure is still missed: the flow's estimated path delay correlates with extraction only to +8.37% on average (limit 5%). It is listed with its figures, cause and the attempts made in `signoff/pending`. The RTL is frozen (see below).
+Release 1.3 is commit `1f3d251`, built and checked by run r20 (`make signoff RECORD=1` from a clean checkout). It adds 684 spare cells in 76 clusters to the base layers of release 1.2, and a scripted route for a change made on metal alone, rehearsed once on r20's layout (run r21). **The sign-off command passes on it** (`SIGNOFF PASS sk_flagger: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`), and every own check but one passed in the run. **The design is not signed off**, because one target of the specification that the project's own checks measure is still missed: the flow's estimated path delay correlates with extraction only to +9.30% on average (limit 5%). It is listed with its figures, cause and the attempts made in `signoff/pending`. The RTL is frozen (see below).
 
 ## Targets and results
 
-All figures are from run r18 at commit `797f66a` unless the row names another run; the records are in `runs/`.
+All figures are from run r20 at commit `1f3d251` unless the row names another run; the records are in `runs/`.
 
 | Target (specification) | Measured | Status |
 | --- | --- | --- |
-| Core clock 8.658 ns at slow with 5% OCV and 0.26 ns setup uncertainty, both modes | setup slack +0.479 ns (func, slow, extracted) | met |
-| Hold at slow, typical and fast, 0.05 ns uncertainty | worst +0.055 ns over all corners and both modes; no delay cell on a macro DIN or BM pin | met |
+| Core clock 8.658 ns at slow with 5% OCV and 0.26 ns setup uncertainty, both modes | setup slack +0.693 ns (func, slow, extracted) | met |
+| Hold at slow, typical and fast, 0.05 ns uncertainty | worst +0.054 ns over all corners and both modes; no delay cell on a macro DIN or BM pin | met |
 | Slew, capacitance and fanout | electrical check 19 of 19 | met |
 | One input slot per cycle | `bench_samples_per_cycle` 1.0 | met |
 | Latency 33,792 to 33,804 cycles | 33,800 for every integral, on RTL and both netlists | met |
-| About 31,000 instances, corrected to 21,511 at the freeze (ceiling 43,000) | 21,501 at synthesis, 25,474 after the tree, repair and ECO | met |
+| About 31,000 instances, corrected to 21,511 at the freeze (ceiling 43,000) | 21,501 at synthesis, 26,532 after the tree, repair and ECO, 684 spares and their 228 tie cells among them after the tree, repair, ECO and spares | met |
 | Outline 1.6:1 | die 2394.72 x 1496.88 um (3.5846 mm2, 1.600:1) | met |
-| Utilization 53% (the project's check: within 2.5 points) | 54.09% placed, 54.58% final | met |
+| Utilization 53% (the project's check: within 2.5 points) | 54.51% placed, 55.07% final | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | routing check passes; no TopMetal2 shape in the GDS | met |
-| Static IR drop 3% per rail | 0.18% (2.16 mV) on VDD and 0.11% (1.27 mV) on VSS at 48.4 mW on the workload | met |
+| Static IR drop 3% per rail | 0.23% (2.73 mV) on VDD and 0.11% (1.35 mV) on VSS at 48.7 mW on the workload | met |
 | DRC and LVS with the kit's decks | clean (density not checked; SRAM macros are black boxes) | met |
-| Macro clock ahead of the registers (R8): at least 0.8 ns at slow, 0.35 ns at fast, at most 1.2 ns at slow | 1.115 to 1.185 ns at slow, 0.451 to 0.490 ns at fast (tree stage) | met |
-| Signals across the middle macro row only in its two channels, about 80 of them (the plan) | 147 functional crossings and 16 scan links, all in the channels, worst detour 32 um (the project's check allows 160) | met |
-| Per-layer wire capacitance within 8% of OpenRCX | Metal2 +4.3%, Metal3 +3.1%, Metal4 +4.4%, Metal5 -4.3% | met |
-| Estimated delay of 200 worst paths within 5% of extracted | mean +8.37%, worst +19.10%, 180 paths over 5% (global-route estimate; the placement estimate gives +3.61%, 60 over 5%) | **open** |
-| Stage margins (never more optimistic than sign-off, at most 5% of the period pessimistic) | placement -0.207, clock tree -0.159, global route -0.206 ns against sign-off's +0.479 ns | met |
+| Macro clock ahead of the registers (R8): at least 0.8 ns at slow, 0.35 ns at fast, at most 1.2 ns at slow | 1.104 to 1.173 ns at slow, 0.446 to 0.487 ns at fast (tree stage) | met |
+| Signals across the middle macro row only in its two channels, about 80 of them (the plan) | 148 functional crossings and 16 scan links, all in the channels, worst detour 32.7 um (the project's check allows 160) | met |
+| Per-layer wire capacitance within 8% of OpenRCX | Metal2 +4.7%, Metal3 +3.0%, Metal4 +3.6%, Metal5 -4.5% | met |
+| Estimated delay of 200 worst paths within 5% of extracted | mean +9.30%, worst +22.29%, 179 paths over 5% (global-route estimate) | **open** |
+| Stage margins (never more optimistic than sign-off, at most 5% of the period pessimistic) | placement -0.200, clock tree -0.223, global route -0.413 ns against sign-off's +0.693 ns | met |
 | Coverage 90% of lines and branches | 99.9% of lines, 99.3% of branches | met |
 | Mutants 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20) | met |
 | Equivalence, RTL against netlist, structure, crossings, gate simulation | pass | met |
 
-Release 1.2 also had targets of its own for the clock tree and power, against release 1.1 (run r15):
+Release 1.3 has targets of its own for the spare cells, against release 1.2 (run r18); `make check-spares` measures the first three:
 
-| Target (release 1.2) | r15 | r18 | Status |
+| Target (release 1.3) | r18 | r20 | Status |
 | --- | --- | --- | --- |
-| Mean register clock insertion at slow at most 2.5 ns | 3.554 ns | 2.157 ns | met |
-| Register skew at slow, every register, at most 0.45 ns | 0.794 ns | 0.326 ns | met |
-| Hold cells, tree + global route + ECO, at most 200 | 331 + 27 + 77 | 1 + 7 + 0 | met |
-| Clock network power at typical on the workload at most 6.0 mW (`make power-groups`) | 8.533 mW | 5.035 mW | met |
-| Total power on the workload at most 49.4 mW | 51.95 mW | 48.37 mW | met |
-| Wire length not above r15's | 1.8615 m | 1.8399 m | met |
+| Spare cells, share of the final standard cells (tap, fill, decap and tie cells not counted), 1.5% to 3% | 0 | 684 of 25,731, 2.66% | met |
+| Distance from every register to the nearest cluster with a spare flop (Manhattan, cell centres), at most 150 um | none | 145.0 um at most, 77.7 um on average | met |
+| Kinds in every cluster: flop, inverter, NAND2, NOR2, AOI21, XNOR2, MUX2, `buf_8`, delay cell | none | all nine in each of the 76 clusters | met |
+| Mean register clock insertion at slow at most 2.5 ns | 2.157 ns | 2.147 ns | met |
+| Register skew at slow, every register, at most 0.45 ns | 0.326 ns | 0.318 ns | met |
+| Hold cells, tree + global route + ECO, at most 200 | 1 + 7 + 0 | 0 + 11 + 12 | met |
+| Clock network power at typical on the workload at most 6.0 mW (`make power-groups`) | 5.035 mW | 5.394 mW | met |
+| Total power on the workload at most 49.4 mW | 48.37 mW | 48.74 mW | met |
+| Wire length at most 1.8615 m (release 1.1's) | 1.8399 m | 1.8490 m | met |
+| Utilization inside the check's band | 54.09%, 54.58% | 54.51%, 55.07% | met |
+| Rehearsal of a metal-only change: the whole sign-off with `[frozen]` keeping the base layers | none | SIGNOFF PASS (30 passed); no cell added, removed, resized or moved, 82 nets rerouted | met |
 
-The figures of r18 are in `runs/signoff.csv` and `runs/stage_margins.csv`.
+The figures of r20 are in `runs/signoff.csv` and `runs/stage_margins.csv`.
+
+## Release 1.3
+
+Release 1.3 is commit `1f3d251`, run r20 (`runs/r20_r21_release.rst`). The flow of r20 ran from an empty build at `33afae8`, which differs from `1f3d251` only in the sign-off's `patience`, and `make signoff RECORD=1` at `1f3d251` then reran the sign-off on that build (the first sign-off lost the mutation bar to a proof that ran out of CPU time, the second was stopped in the decks). Run r20 passed the sign-off command (`SIGNOFF PASS sk_flagger: 29 passed`). Its own checks passed but the path-delay correlation and the scan shift, whose script counted the 76 free spare flops as flops missing from the chains; with that count mended (commit `b9a77d9`) the scan shift passed on the same build. The rehearsal r21 of a metal-only change on r20's layout passed the whole sign-off with `signoff/metal_change.toml` (`SIGNOFF PASS metal_change: 30 passed`), with no cell added, removed, resized or moved. The path-delay correlation, which the project's own check measures, stays open, so release 1.3 is not signed off. The trials that led to it are in `runs/r19_spares.rst`.
+
+The spares are nine cells a cluster (a scan flop like the design's registers, an inverter, NAND2, NOR2, AOI21, XNOR2, MUX2, a `buf_8` and a delay cell) with three tie cells that hold every input. `flow/spare_sites.py` sets the clusters on the global placement so that every register lies within 140 um of a spare flop there, with one more cluster at each of five likely places of a change; `flow/spares.tcl` creates them fixed and `dont_touch` before legalization (plan, section Spare cells). `build/handoff/spares.csv` lists them for the chip. Each clock-tree leaf now drives seven registers, so that a spare flop can be clocked from the leaf of the register that it copies, and `scan_en` reaches the clock gates' test enables through a tree of its own instead of one 1.26 mm wire. The ECO stage estimates the nets that its repair changes, and the placement repairs setup to 0.40 ns, which keeps its stage margin inside the window.
+
+Known limits of release 1.3:
+
+* The global-route stage stands 20 ps inside the stage-margin window. Its estimate reads the binding evaluator path about 0.5 ns slower than extraction, the open path-delay correlation, so a change that moves the binding path can take the stage out of the window.
+* A spare flop that a change puts to use is not linked into a scan chain by the rehearsal's patch. A change that adds state must link it in the same patch, and `make check-spares` lists every used spare.
+* Every cluster is needed for the reach of some register, so after a change uses one cluster's flop, the registers near it lose their 150 um reach to a free spare flop.
+* The placement by band and the clock tree are written for the three macro columns of the five-scale block. At `NUM_SCALES` 3 the floorplan generator falls back to rows of mixed widths, and the placement by band then stops. The tree has not been built at three or four scales (review finding D4).
+* The registers that write PYR_A, PYR_B and MASK take their clock through a `buf_2`, since the macros' data-pin hold at the fast corner is not met by the lead alone there.
+* The flow's own final report, which leaves `scan_en` and `test_mode` free, shows -0.368 ns from `test_mode` through the reset bypass to the enables of the statistics gate copies, behind two `buf_1` fanout buffers of the ECO stage at 0.66 ns of slew. Sign-off holds `test_mode` in both modes and does not time that path, and its slew check passes.
+* The mutation check's equivalence proof of mutant 31 needs 11.5 to 12.8 s of its 13 s CPU limit, which `patience` does not raise. Beside other runs it ran out (r20's first sign-off and r21's first), which costs the 85% bar, so sign-off must run on an otherwise idle machine; see `tb/README.rst`.
+
+## Metal-only changes
+
+A change to a released block is made against that release's routed database, here release 1.3's, with spare cells only:
+
+1. Check out the release's commit and build it (`make flow`), or keep the build of its release run.
+2. Write a patch in `flow/changes/` (the rehearsal's `flow/changes/rehearsal.patch` is the template; the format and the stage's rules are in *Metal-only change*). Each line is `net NAME`, `connect INST PIN NET` or `disconnect INST PIN`. Pick spares near the change from `build/handoff/spares.csv`; a spare flop takes its clock from the leaf of the register beside it, and every added load must keep its net within the fanout limit of 8.
+3. `make metal-change PATCH=flow/changes/NAME.patch` applies the patch to `build/flow/results/ihp-sg13g2/sk_flagger/base/6_final.odb`, places and moves nothing, reroutes the changed nets, routes a net with an antenna fault again instead of adding a diode (up to three times, then it fails), and writes the final database, GDS and views of the variant `metal_change` (views in `build/metal_change/handoff/`).
+4. `make signoff-metal-change` runs the whole sign-off with `signoff/metal_change.toml`, whose `[frozen]` section holds the release's base layers, placement, pins and outline. Only SIGNOFF PASS lets the change go to the metal masks.
 
 ## Release 1.2
 
@@ -94,7 +124,7 @@ The RTL is frozen at NUM_SCALES 5, with the cell area of run r4: 547,343 um2 of 
 | `model/` | the bit-exact Python reference model, its self-checks, and the case generator |
 | `tests/cases/` | bench vectors, generated by `make cases` from the model (not committed) |
 | `constraints/` | the SDC, read in `func`, `shift` and by the flow |
-| `flow/` | ORFS settings, hooks, the floorplan generator, power grid, cell lists, layer RC |
+| `flow/` | ORFS settings, hooks, the floorplan generator, power grid, cell lists, layer RC, spare cells, and the metal-only change stage with its patches in `flow/changes/` |
 | `scripts/` | the project's own checks, the clock-tree triage and the power-by-group scripts |
 | `signoff/` | the sign-off configuration, the locked limits, the open items |
 | `doc/` | interface specification, design plan, review table, integration notes |
@@ -115,6 +145,8 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make flow` | every stage and the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode) in `build/handoff/` |
 | `make signoff` | the flow, the bench cases, `signoff run` on the routed database, and every own check (`check-*` in `scripts/checks.mk`); `RECORD=1` records the run in `runs/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make check-spares` | reports the spare cells of the final database by kind and cluster, their share, every register's distance to a free spare flop, the ties of every spare input, and that no spare is on a chain or a clock net or left movable |
+| `make metal-change PATCH=...`, `make signoff-metal-change` | a metal-only change on the final database with spare cells, and its sign-off with `[frozen]` (see Metal-only changes) |
 | `make power-groups` | power at typical on the workload by group (clock network, registers, macros, other buffers, other logic) from the final database and the sign-off run's parasitics and activity, with the sign-off total beside it; `POWER_DATABASE` takes a stage's database with the placement estimate |
 
 `build/` may be a link to a folder elsewhere; nothing in it is committed.
