@@ -99,7 +99,15 @@ does, and a used one as a scan flop. On r20's build the check then passed:
 
 On the rehearsal's final database the same script fails, since the copy in
 ``spare_c40_flop`` is a functional flop on no chain (4,666 scan flops, 4,665 on
-the chains).
+the chains). ``signoff run signoff/sk_flagger.toml --release`` on r20's build
+at 1f3d251 then took 11.2 minutes and passed, with r20's record compared:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 548 s
+   PASS  drc          3 of 3 items passed, 673 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sk_flagger: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 r21: the rehearsal
 ------------------

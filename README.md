@@ -52,7 +52,7 @@ The figures of r20 are in `runs/signoff.csv` and `runs/stage_margins.csv`.
 
 ## Release 1.3
 
-Release 1.3 is commit `1f3d251`, run r20 (`runs/r20_r21_release.rst`). The flow of r20 ran from an empty build at `33afae8`, which differs from `1f3d251` only in the sign-off's `patience`, and `make signoff RECORD=1` at `1f3d251` then reran the sign-off on that build (the first sign-off lost the mutation bar to a proof that ran out of CPU time, the second was stopped in the decks). Run r20 passed the sign-off command (`SIGNOFF PASS sk_flagger: 29 passed`). Its own checks passed but the path-delay correlation and the scan shift, whose script counted the 76 free spare flops as flops missing from the chains; with that count mended (commit `b9a77d9`) the scan shift passed on the same build. The rehearsal r21 of a metal-only change on r20's layout passed the whole sign-off with `signoff/metal_change.toml` (`SIGNOFF PASS metal_change: 30 passed`), with no cell added, removed, resized or moved. The path-delay correlation, which the project's own check measures, stays open, so release 1.3 is not signed off. The trials that led to it are in `runs/r19_spares.rst`.
+Release 1.3 is commit `1f3d251`, run r20 (`runs/r20_r21_release.rst`). The flow of r20 ran from an empty build at `33afae8`, which differs from `1f3d251` only in the sign-off's `patience`, and `make signoff RECORD=1` at `1f3d251` then reran the sign-off on that build (the first sign-off lost the mutation bar to a proof that ran out of CPU time, the second was stopped in the decks). Run r20 passed the sign-off command (`SIGNOFF PASS sk_flagger: 29 passed`). Its own checks passed but the path-delay correlation and the scan shift, whose script counted the 76 free spare flops as flops missing from the chains; with that count mended (commit `b9a77d9`) the scan shift passed on the same build. `signoff run signoff/sk_flagger.toml --release` on the same build then gave `SIGNOFF PASS sk_flagger: 30 passed; not applicable: frozen, rebuilt, levels, faults` in 11.2 minutes, with the record of `runs/signoff.csv` compared. The rehearsal r21 of a metal-only change on r20's layout passed the whole sign-off with `signoff/metal_change.toml` (`SIGNOFF PASS metal_change: 30 passed`), with no cell added, removed, resized or moved. The path-delay correlation, which the project's own check measures, stays open, so release 1.3 is not signed off. The trials that led to it are in `runs/r19_spares.rst`.
 
 The spares are nine cells a cluster (a scan flop like the design's registers, an inverter, NAND2, NOR2, AOI21, XNOR2, MUX2, a `buf_8` and a delay cell) with three tie cells that hold every input. `flow/spare_sites.py` sets the clusters on the global placement so that every register lies within 140 um of a spare flop there, with one more cluster at each of five likely places of a change; `flow/spares.tcl` creates them fixed and `dont_touch` before legalization (plan, section Spare cells). `build/handoff/spares.csv` lists them for the chip. Each clock-tree leaf now drives seven registers, so that a spare flop can be clocked from the leaf of the register that it copies, and `scan_en` reaches the clock gates' test enables through a tree of its own instead of one 1.26 mm wire. The ECO stage estimates the nets that its repair changes, and the placement repairs setup to 0.40 ns, which keeps its stage margin inside the window.
 
