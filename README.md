@@ -17,7 +17,7 @@ All figures are from run r20 at commit `1f3d251` unless the row names another ru
 | Slew, capacitance and fanout | electrical check 19 of 19 | met |
 | One input slot per cycle | `bench_samples_per_cycle` 1.0 | met |
 | Latency 33,792 to 33,804 cycles | 33,800 for every integral, on RTL and both netlists | met |
-| About 31,000 instances, corrected to 21,511 at the freeze (ceiling 43,000) | 21,501 at synthesis, 26,532 after the tree, repair and ECO, 684 spares and their 228 tie cells among them after the tree, repair, ECO and spares | met |
+| About 31,000 instances, corrected to 21,511 at the freeze (ceiling 43,000) | 21,501 at synthesis, 26,532 after the tree, repair and ECO, 684 spares and their 228 tie cells among them | met |
 | Outline 1.6:1 | die 2394.72 x 1496.88 um (3.5846 mm2, 1.600:1) | met |
 | Utilization 53% (the project's check: within 2.5 points) | 54.51% placed, 55.07% final | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | routing check passes; no TopMetal2 shape in the GDS | met |
