@@ -9,6 +9,7 @@ PYTHON ?= python3
 include tb/bench.mk
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: help test model-test bench early signoff
 

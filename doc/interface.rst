@@ -22,7 +22,7 @@ Port            Dir   Width  Edge    Meaning
 ``east_valid``  out   1      east    An integral or a status word is on ``east_data``
 ``east_sof``    out   1      east    Slot 0 of an output frame
 ``east_data``   out   16     east    Integral in slots 0 to 511, status word in slots 512 to 527
-``east_flag``   out   1      east    The integral was flagged and replaced
+``east_flag``   out   1      east    The integral was flagged (and replaced unless ``replace_off``)
 ``scan_en``     in    1      south   Scan shift enable, also the clock gates' test enable
 ``test_mode``   in    1      south   Reset bypass for scan
 ``scan_in``     in    8      south   Scan chain inputs
@@ -156,6 +156,13 @@ made with. Both are 0 after reset. For each integral that leaves:
 * flagged: it leaves as the last clean mean rescaled to the shift S' of the
   integral that it replaces, and the last clean mean is unchanged.
 
+With ``replace_off`` (``CONTROL[10]``) set in the settings of its span, a flagged
+integral leaves as computed, ``min(65535, X >> shift)`` like an unflagged one,
+with ``east_flag`` still high. The last clean mean is then unchanged as well, so
+it is still made from unflagged integrals only. This mode lets the thresholds be
+judged on a live stream. Flags, flag counters and the last clean means are the
+same with ``replace_off`` set or clear.
+
 The rescaled value is V when S = S', ``V >> (S' - S)`` when S < S', and
 ``min(65535, V << (S - S'))`` when S > S'.
 
@@ -203,7 +210,8 @@ Address    Name                 Access  Fields                                  
 =========  ===================  ======  ===========================================  ===============
 0x00       ``ID``               RO      0x5C00 + ``NUM_SCALES``                      \-
 0x01       ``CONTROL``          RW      [4:0] scale enables (bit i: scale i),        enables of the
-                                        [9:8] output shift (a write of 3 stores 2)   built scales, 0
+                                        [9:8] output shift (a write of 3 stores 2),  built scales,
+                                        [10] ``replace_off``                         0, 0
 0x02       ``FRAMING_ERRORS``   RO      framing errors, saturating at 65535          0
 0x03       ``DROPPED_READS``    RO      reads dropped unsent, saturating at 65535    0
 0x10+2i    ``T_LO[i]``          RW      [11:0] lower threshold of scale i            0x0C0
@@ -212,6 +220,10 @@ Address    Name                 Access  Fields                                  
 
 A read returns the register as last written (or its count at the time of the
 read), not the setting in force.
+
+``replace_off`` and status bit 7 are new in release 1.4, where they are made on
+release 1.3's base layers by a metal-only change. In release 1.3 and earlier,
+``CONTROL[10]`` reads 0 and has no effect, and status bit 7 is 0.
 
 When settings take effect
 -------------------------
@@ -224,7 +236,7 @@ onwards take effect at the end of frame 3 of the following span.
 
 The settings in force at the end of frame 64s+3 are the settings of span s.
 They give the thresholds and enables for every group made of span s's cells, and
-the output shift of integrals 16s to 16s+15. Settings are kept across framing
+the output shift and ``replace_off`` of integrals 16s to 16s+15. Settings are kept across framing
 errors, and waiting writes take effect by the new stream's frame count.
 
 Status words
@@ -251,7 +263,8 @@ Slot      Status word
 526       reply data, 0 when there is no reply
 527       bit 0 integrals present, bits 2:1 output shift of the integrals (0 in a
           status-only frame), bit 3 stream running at the sample, bits 6:4
-          ``NUM_SCALES``
+          ``NUM_SCALES``, bit 7 ``replace_off`` of the integrals (0 in a
+          status-only frame)
 ========  ======================================================================
 
 The flag counters count every flagged group since reset, and keep counting

@@ -41,8 +41,8 @@ def read(address, junk=0x0000):
     return (0x8000 | address, junk & 0xFFFF)
 
 
-def control(enables, shift):
-    return (shift << 8) | enables
+def control(enables, shift, replace_off=0):
+    return (replace_off << 10) | (shift << 8) | enables
 
 
 def output_frame(k):
@@ -619,6 +619,136 @@ def mixed(scales):
     return channelizer
 
 
+# Channel sets of the replace_off cases, each filling whole 4x16 groups. Carriers of
+# constant power need a quiet channel to keep R near 1, so these channels get no
+# background noise.
+CARRIER = range(32, 48)
+SWITCHING = range(64, 80)
+ALTERNATE = range(96, 112)
+KEYED = range(112, 128)
+FULL_SCALE = range(128, 144)
+PULSED = range(160, 176)
+NOISE = range(192, 208)
+QUIET = range(32, 208)
+
+# A 4x4 or 4x16 group with two blocks of carrier and two of noise has R near 1.5, so
+# those bounds are opened to keep it unflagged.
+REPLACE_OFF_THRESHOLDS = dict(WORKLOAD_THRESHOLDS)
+REPLACE_OFF_THRESHOLDS[3] = (0x100, 0x300)
+REPLACE_OFF_THRESHOLDS[4] = (0x100, 0x300)
+
+
+def replace_off(scales):
+    sky = Sky(seed=10001)
+    sky.sigma[QUIET] = 0.0
+
+    # Spans 0 and 2 replace, span 1 does not. Switching channels are clean in blocks 0 and
+    # 1, so span 2 replaces them with means made at shift 2, while alternate channels are
+    # clean only in span 1 and get means made at shift 0.
+    sky.add(
+        Tone(CARRIER, 60),
+        Burst(SWITCHING, 40, period=1, last=31),
+        Tone(SWITCHING, 60, first=32, last=159),
+        Burst(SWITCHING, 40, period=1, first=160),
+        Tone(ALTERNATE, 60, last=63),
+        Burst(ALTERNATE, 40, period=1, first=64, last=127),
+        Tone(ALTERNATE, 60, first=128, last=159),
+        Burst(ALTERNATE, 40, period=1, first=160),
+        Keyed(KEYED, 0.6, last=63),
+        Tone(KEYED, 160, first=64, last=127),
+        Keyed(KEYED, 0.6, first=128),
+        Fixed(FULL_SCALE, -128 - 128j),
+        Burst(PULSED, 110, period=5),
+        Burst(NOISE, 40, period=1),
+        Burst(range(300, 304), 90, period=11),
+    )
+    channelizer = Channelizer(sky, seed=10002)
+
+    # Span 0 takes the write in the last packet of frame 2 over the one of frame 0, span 1
+    # the write of frame 3 and span 2 the write of frame 128. The writes of frames 2 and 3
+    # carry ones in the bits that are not stored, and frame 2 writes a shift of 3.
+    empty = (0x0000, 0x0000)
+    thresholds = REPLACE_OFF_THRESHOLDS
+    packets = {
+        0: [read(CONTROL), write(CONTROL, control(0x1F, 0, 1))]
+        + threshold_writes({0: thresholds[0], 1: thresholds[1]}),
+        1: threshold_writes({2: thresholds[2], 3: thresholds[3], 4: thresholds[4]}),
+        2: [empty] * 5 + [write(CONTROL, 0xFBFF)],
+        3: [read(CONTROL), write(CONTROL, 0xFCFF)],
+        9: [read(CONTROL)],
+        2 * SPAN: [write(CONTROL, control(0x1F, 1))],
+        2 * SPAN + 1: [read(CONTROL)],
+    }
+    channelizer.reset()
+    channelizer.idle(2)
+    channelizer.frames(frames_through(3 * 16 - 1), packets)
+    return channelizer
+
+
+def replace_off_restart(scales):
+    sky = Sky(seed=11001)
+    sky.sigma[QUIET] = 0.0
+
+    # Frames 0 to 75 are stream A, whose last frame loses its sof. The switching channels
+    # are clean there and carry a carrier from then on.
+    sky.add(
+        Tone(CARRIER, 60),
+        Burst(SWITCHING, 40, period=1, last=75),
+        Tone(SWITCHING, 60, first=76),
+        Tone(KEYED, 160, last=75),
+        Keyed(KEYED, 0.6, first=76),
+        Fixed(FULL_SCALE, -128 - 128j),
+        Burst(PULSED, 110, period=5),
+        Burst(NOISE, 40, period=1),
+    )
+    channelizer = Channelizer(sky, seed=11002)
+    thresholds = REPLACE_OFF_THRESHOLDS
+    setup = {
+        0: [read(CONTROL)] + threshold_writes({0: thresholds[0], 1: thresholds[1]}),
+        1: threshold_writes({2: thresholds[2], 3: thresholds[3], 4: thresholds[4]}),
+    }
+
+    # Stream A takes the write of frame 1 over the one of frame 0 and runs to integral 2,
+    # whose output frame starts as the sof of frame 75 goes missing. The write of frame 70
+    # waits.
+    packets = {
+        0: setup[0] + [write(CONTROL, control(0x1F, 0, 1))],
+        1: threshold_writes({3: thresholds[3], 4: thresholds[4]}) + [write(CONTROL, control(0x1F, 1))],
+        2: threshold_writes({2: thresholds[2]}),
+        4: [read(CONTROL)],
+        70: [write(CONTROL, control(0x1F, 2, 1))],
+        72: [read(CONTROL)],
+    }
+    channelizer.reset()
+    channelizer.idle(2)
+    channelizer.frames(output_frame(2), packets)
+    channelizer.frame(sof=False)
+
+    # Stream C breaks off in frame 2, and the write in the frame that follows is ignored.
+    channelizer.frames(2, {1: [read(CONTROL)]})
+    channelizer.frame(length=300)
+    channelizer.frame([write(CONTROL, control(0x1F, 0))])
+
+    # Stream B puts the waiting write in force at its own frame 3 and runs to integral 0.
+    # Its writes of frames 5 and 65 wait for span 1, and a reset cuts the output frame of
+    # integral 1.
+    packets = {
+        1: [read(CONTROL)],
+        5: [write(CONTROL, control(0x1F, 0))],
+        6: [read(CONTROL)],
+        SPAN + 1: [write(CONTROL, control(0x1F, 0, 1))],
+        SPAN + 2: [read(CONTROL)],
+    }
+    channelizer.frames(output_frame(1), packets)
+    channelizer.frame(length=300)
+    channelizer.reset(2)
+    channelizer.idle(2)
+
+    # Stream D starts in the first cycle after reset and writes only the thresholds.
+    channelizer.frames(frames_through(1), setup)
+    return channelizer
+
+
 CASES = {
     "workload": workload,
     "all_flagged": all_flagged,
@@ -629,6 +759,8 @@ CASES = {
     "config": config,
     "extremes": extremes,
     "mixed": mixed,
+    "replace_off": replace_off,
+    "replace_off_restart": replace_off_restart,
 }
 
 

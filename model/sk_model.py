@@ -71,11 +71,12 @@ def parse_command(word):
 
 
 class Settings:
-    __slots__ = ("enables", "shift", "t_lo", "t_hi")
+    __slots__ = ("enables", "shift", "replace_off", "t_lo", "t_hi")
 
     def __init__(self, num_scales):
         self.enables = sum(1 << i for i in BUILT_SCALES[num_scales])
         self.shift = 0
+        self.replace_off = 0
         self.t_lo = [RESET_T_LO] * 5
         self.t_hi = [RESET_T_HI] * 5
 
@@ -83,6 +84,7 @@ class Settings:
         other = Settings.__new__(Settings)
         other.enables = self.enables
         other.shift = self.shift
+        other.replace_off = self.replace_off
         other.t_lo = list(self.t_lo)
         other.t_hi = list(self.t_hi)
         return other
@@ -113,14 +115,15 @@ class Stream:
 
 
 class OutputFrame:
-    __slots__ = ("start", "slots", "integral", "timestamp", "shift")
+    __slots__ = ("start", "slots", "integral", "timestamp", "shift", "replace_off")
 
-    def __init__(self, start, slots, integral=None, timestamp=None, shift=0):
+    def __init__(self, start, slots, integral=None, timestamp=None, shift=0, replace_off=0):
         self.start = start
         self.slots = slots
         self.integral = integral
         self.timestamp = timestamp
         self.shift = shift
+        self.replace_off = replace_off
 
 
 class SkFlagger:
@@ -299,6 +302,7 @@ class SkFlagger:
         if address == ADDRESS_CONTROL:
             self.shadow.enables = data & sum(1 << i for i in self.built)
             self.shadow.shift = min(2, data >> 8 & 3)
+            self.shadow.replace_off = data >> 10 & 1
             return
         scale = self._threshold_scale(address)
         if scale is None:
@@ -312,7 +316,7 @@ class SkFlagger:
         if address == ADDRESS_ID:
             return 0x5C00 + self.num_scales
         if address == ADDRESS_CONTROL:
-            return self.shadow.enables | self.shadow.shift << 8
+            return self.shadow.enables | self.shadow.shift << 8 | self.shadow.replace_off << 10
         if address == ADDRESS_FRAMING_ERRORS:
             return self.framing_errors
         if address == ADDRESS_DROPPED_READS:
@@ -352,7 +356,7 @@ class SkFlagger:
         if frame % 4 == 3:
             shift = self.in_force.shift
             values = np.minimum(COUNT_LIMIT, stream.integral >> shift)
-            stream.integrals[frame // 4] = (values, shift)
+            stream.integrals[frame // 4] = (values, shift, self.in_force.replace_off)
         if frame % 16 == 15:
             stream.blocks[frame // 16] = (stream.s1, stream.s2)
 
@@ -425,14 +429,14 @@ class SkFlagger:
         stream = self.stream
         k = (self.frame - FIRST_OUTPUT_FRAME) // 4
         block = k // 4
-        values, shift = stream.integrals.pop(k)
+        values, shift, replace_off = stream.integrals.pop(k)
         flagged = stream.masks[block]
         if k % 4 == 3:
             del stream.masks[block]
 
         # replacement and last clean mean
         replacement = rescale_array(self.clean_value, self.clean_shift, shift)
-        sent = np.where(flagged, replacement, values)
+        sent = values if replace_off else np.where(flagged, replacement, values)
         clean = ~flagged
         self.clean_value[clean] = values[clean]
         self.clean_shift[clean] = shift
@@ -440,7 +444,7 @@ class SkFlagger:
         slots = [(1, 0, flag, value) for flag, value in zip(flagged.astype(int).tolist(), sent.tolist())]
         slots[0] = (1, 1) + slots[0][2:]
         self._note(f"output frame with integral {k}")
-        self.outputs.append(OutputFrame(now, slots, k, stream.timestamps.pop(k), shift))
+        self.outputs.append(OutputFrame(now, slots, k, stream.timestamps.pop(k), shift, replace_off))
 
     def _sample_status(self, output):
         present = output.integral is not None
@@ -456,5 +460,6 @@ class SkFlagger:
         else:
             words += [0x8000 | self.reply[0], self.reply[1]]
             self.reply = None
-        words.append(int(present) | output.shift << 1 | int(self.running) << 3 | self.num_scales << 4)
+        words.append(int(present) | output.shift << 1 | int(self.running) << 3 | self.num_scales << 4
+                     | output.replace_off << 7)
         output.slots.extend((1, 0, 0, word) for word in words)

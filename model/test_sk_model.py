@@ -37,7 +37,8 @@ def frames(count, sample=0, packets=None):
     packets = packets or {}
     cycles = []
     for frame in range(count):
-        words = [sample] * 512 + header(frame, packets.get(frame, ()))
+        value = sample(frame) if callable(sample) else sample
+        words = [value] * 512 + header(frame, packets.get(frame, ()))
         cycles += [(1, int(slot == 0), word) for slot, word in enumerate(words)]
     return cycles
 
@@ -51,6 +52,11 @@ def status_words(outputs, frame):
     start = FIRST_CYCLE + frame * FRAME_SLOTS + 8
     assert outputs[start][1] == 1
     return [outputs[start + slot][3] for slot in range(512, 528)]
+
+
+def integrals(outputs, frame):
+    start = FIRST_CYCLE + frame * FRAME_SLOTS + 8
+    return outputs[start:start + 512]
 
 
 # SK test
@@ -193,3 +199,58 @@ def test_status_frames_go_on_under_long_frames():
     assert len(starts) == 6
     assert all(later - earlier == 4 * FRAME_SLOTS for earlier, later in zip(starts, starts[1:]))
     assert status_words(outputs, 23)[5 + 6] >= 20
+
+
+# replace_off
+
+def test_replace_off_readback_and_status_only_frames():
+    packets = {
+        0: [(WRITE | 0x01, 0xFFFF)],
+        4: [(READ | 0x01, 0)],
+        8: [(WRITE | 0x01, 0x0B0F), (READ | 0x01, 0)],
+    }
+    outputs = SkFlagger.run(stream(12, packets=packets), num_scales=4)
+
+    # bits 15:11 and 7:5 are not stored, and a shift of 3 stores 2
+    assert status_words(outputs, 7)[13:15] == [0x8001, 0x060F]
+    assert status_words(outputs, 11)[13:15] == [0x8001, 0x020F]
+
+    # replace_off is in force from the end of frame 3, but status-only frames show 0
+    assert status_words(outputs, 3)[15] == 0x48
+    assert status_words(outputs, 7)[15] == 0x48
+
+
+def replace_off_stream(first_write, replace_off):
+    # Block 0 has constant power (R = 1) and is clean. Later blocks have power in their
+    # first frame only (R = 16), so scale 0 alone flags them.
+    def sample(frame):
+        return 0x6400 if frame < 16 or frame % 16 == 0 else 0
+
+    packets = {first_write: [(WRITE | 0x01, replace_off << 10 | 0x0001)], 3: [(WRITE | 0x01, 0x0001)]}
+    return stream(132, sample=sample, packets=packets)
+
+
+@pytest.mark.parametrize("first_write", [0, 1, 2])
+def test_replace_off_sends_computed_integrals_and_keeps_means(first_write):
+    outputs = SkFlagger.run(replace_off_stream(first_write, 1))
+    replaced = SkFlagger.run(replace_off_stream(first_write, 0))
+
+    # span 0: clean integrals update the mean, flagged ones leave as computed
+    assert set(integrals(outputs, 67)) == {(1, 1, 0, 40000), (1, 0, 0, 40000)}
+    assert set(integrals(outputs, 83)) == {(1, 1, 1, 10000), (1, 0, 1, 10000)}
+    assert set(integrals(outputs, 87)) == {(1, 1, 1, 0), (1, 0, 1, 0)}
+    assert status_words(outputs, 67)[15] == 0xC9
+    assert status_words(outputs, 83)[15] == 0xC9
+
+    # span 1 takes the write of frame 3 and replaces with the mean of integral 3
+    assert set(integrals(outputs, 131)) == {(1, 1, 1, 40000), (1, 0, 1, 40000)}
+    assert status_words(outputs, 131)[15] == 0x49
+
+    # With replace_off clear, the same flagged integrals are replaced, and flags and
+    # counters stay the same.
+    assert set(integrals(replaced, 83)) == {(1, 1, 1, 40000), (1, 0, 1, 40000)}
+    assert status_words(replaced, 83)[15] == 0x49
+    for frame in range(67, 132, 4):
+        assert [port[2] for port in integrals(outputs, frame)] == [port[2] for port in integrals(replaced, frame)]
+        assert status_words(outputs, frame)[6:11] == status_words(replaced, frame)[6:11]
+    assert status_words(outputs, 131)[6] == 7 * 512

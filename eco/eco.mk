@@ -1,0 +1,62 @@
+# Release 1.4: the replacement-off bit, a functional change on release 1.3's base layers
+# The RTL in rtl/ stays release 1.3's, so that make rebuilds the base from it. The change's
+# RTL is rtl/ with eco/replace_off/rtl.patch applied, in a copy under build/eco/.
+
+ECO = replace_off
+ECO_BUILD = $(BUILD)/eco/$(ECO)
+ECO_RTL = $(ECO_BUILD)/rtl
+ECO_SYNTH_VARIANT = $(ECO)_synth
+ECO_SYNTH_NETLIST = $(FLOW_BUILD)/results/ihp-sg13g2/sk_flagger/$(ECO_SYNTH_VARIANT)/1_2_yosys.v
+
+.PHONY: eco-rtl eco-synth
+
+# Changed RTL
+# The copy is made again whenever rtl/ or the patch changes in content.
+eco-rtl:
+	mkdir -p $(ECO_BUILD)
+	rm -rf $(ECO_RTL).new
+	mkdir -p $(ECO_RTL).new/rtl
+	cp rtl/*.sv $(ECO_RTL).new/rtl/
+	cd $(ECO_RTL).new && patch -p0 --no-backup-if-mismatch --quiet < $(CURDIR)/eco/$(ECO)/rtl.patch
+	if diff -rq $(ECO_RTL).new/rtl $(ECO_RTL) > /dev/null 2>&1; then rm -rf $(ECO_RTL).new; \
+	else rm -rf $(ECO_RTL) && mv $(ECO_RTL).new/rtl $(ECO_RTL) && rm -rf $(ECO_RTL).new; fi
+
+# Resynthesis of the changed RTL with the base's synthesis settings
+# The netlist is the reference of the change: the bench runs on it, and equivalence compares
+# the changed layout with it.
+eco-synth: eco-rtl $(FLOW_BUILD)/cells.mk
+	cd $(CURDIR) && python3 flow/stage_inputs.py synth --config flow/config.mk --build $(FLOW_BUILD) \
+	  --output $(ECO_BUILD)/synth.inputs --text "NUM_SCALES=$(NUM_SCALES)" $(sort $(wildcard $(ECO_RTL)/*.sv)) \
+	  constraints/sk_flagger.sdc $(FLOW_BUILD)/cells.mk
+	if [ ! -f $(ECO_SYNTH_NETLIST) ] || [ $(ECO_BUILD)/synth.inputs -nt $(ECO_SYNTH_NETLIST) ]; then \
+	  $(FLOW_ORFS) FLOW_VARIANT=$(ECO_SYNTH_VARIANT) VERILOG_FILES="$(sort $(abspath $(wildcard $(ECO_RTL)/*.sv)))" \
+	    do-yosys-canonicalize do-yosys || exit 1; \
+	fi
+	test -f $(ECO_SYNTH_NETLIST)
+
+# The change on release 1.3's final database
+# The layout patch names the nets of the base that make flow builds from rtl/ at this commit.
+ECO_PATCH = eco/$(ECO)/layout.patch
+ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/sk_flagger/$(ECO)
+ECO_CONFIG = signoff/$(ECO).toml
+
+.PHONY: eco-change eco-signoff eco-checks
+
+eco-change: finish eco-synth
+	$(MAKE) metal-change METAL_CHANGE=$(ECO) PATCH=$(ECO_PATCH)
+
+eco-signoff: cases
+	signoff run $(ECO_CONFIG) -j 8 --out $(BUILD)/signoff/$(ECO) $(if $(RECORD),--record)
+
+# Own checks on the change
+# The placement, the stage databases and the floorplan are the base's; the final database,
+# GDS, views and RTL are the change's.
+ECO_CHECK_VARS = CHECKS_RESULTS=$(ECO_RESULTS) CHECKS_BUILD=$(BUILD)/checks/$(ECO) \
+  CROSSINGS_DATABASES="$(FLOW_RESULTS)/3_place.odb $(ECO_RESULTS)/6_final.odb" \
+  RESET_X_RTL="$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/$(ECO)/design.json"))["files"]))')" \
+  CLOCK_DATABASE=$(ECO_RESULTS)/6_final.odb STAGE_RESULTS=$(FLOW_RESULTS) UTILIZATION_DATABASES="$(FLOW_RESULTS)/3_place.odb $(ECO_RESULTS)/6_final.odb" \
+  VIEWS_DIR=$(BUILD)/$(ECO)/handoff STAGE_SIGNOFF_REPORT=$(BUILD)/signoff/$(ECO)/report.json \
+  BASE_GDS=$(FLOW_RESULTS)/6_final.gds CHANGED_GDS=$(ECO_RESULTS)/6_final.gds
+
+eco-checks:
+	$(MAKE) -k $(OWN_CHECKS) check-base-layers $(ECO_CHECK_VARS)
