@@ -25,6 +25,7 @@ SHARE_MAX = 0.03
 REACH = 150.0
 TIE_LOADS = 8
 REGISTER_PREFIX = "sg13g2_sdfrbpq_"
+SCAN_BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate")
 CLOCK_GATE = "sg13g2_slgcp_1"
 HELD_STATES = ("FIRM", "LOCKED", "FIXED")
 SUPPLY = ("POWER", "GROUND")
@@ -41,6 +42,9 @@ class Report:
         print("%-5s %-9s %s" % ("PASS" if passed else "FAIL", name, detail))
         if not passed:
             self.failed.append(name)
+
+    def note(self, name, detail):
+        print("%-5s %-9s %s" % ("INFO", name, detail))
 
     def finish(self):
         if self.failed:
@@ -102,11 +106,13 @@ def passes_through(inst, spares):
 
 
 def clock_network(block, port, spares):
-    """Nets from the clock port through buffers, inverters and clock gates, and the sinks reached."""
+    """Nets from the clock port through buffers, inverters and clock gates, and the sinks reached.
+    A leaf is a net of the tree, driven by one of its cells, with register or macro clock pins on it."""
     bterm = block.findBTerm(port)
     if bterm is None or bterm.getNet() is None:
-        return None, None
+        return None, None, None
     nets = set()
+    leaves = set()
     sinks = {"register": 0, "macro": 0, "other": set()}
     queue = [bterm.getNet()]
     while queue:
@@ -124,11 +130,14 @@ def clock_network(block, port, spares):
                 queue.extend(output.getNet() for output in signal_pins(inst, "OUTPUT") if output.getNet())
             elif is_register(master) and iterm.getMTerm().getName() == "CLK":
                 sinks["register"] += 1
+                leaves.add(net.getName())
             elif master.isBlock():
                 sinks["macro"] += 1
+                leaves.add(net.getName())
             else:
                 sinks["other"].add(pin_name(iterm))
-    return nets, sinks
+    leaves = {name for name in leaves if drivers(block.findNet(name))}
+    return nets, leaves, sinks
 
 
 def scan_network(block, spares):
@@ -157,6 +166,66 @@ def scan_network(block, spares):
     return nets
 
 
+def scan_enable_network(block, spares):
+    """Nets from the scan enable port through buffers."""
+    bterm = block.findBTerm("scan_en")
+    queue = [bterm.getNet()] if bterm is not None and bterm.getNet() is not None else []
+    nets = set()
+    while queue:
+        net = queue.pop()
+        if net.getName() in nets:
+            continue
+        nets.add(net.getName())
+        for iterm in loads(net):
+            if is_scan_buffer(iterm.getInst(), spares):
+                queue.extend(output.getNet() for output in signal_pins(iterm.getInst(), "OUTPUT") if output.getNet())
+    return nets
+
+
+def is_scan_buffer(inst, spares):
+    return inst.getName() not in spares and inst.getMaster().getName().startswith(SCAN_BUFFERS)
+
+
+def scan_source(net, spares, scan_flops):
+    """What drives a scan input, seen back through the buffers of the scan path."""
+    seen = set()
+    while net is not None and net.getName() not in seen:
+        seen.add(net.getName())
+        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        sources = drivers(net)
+        if len(ports) + len(sources) != 1:
+            return None, "%d drivers on %s" % (len(ports) + len(sources), net.getName())
+        if ports:
+            return ports[0], None if ports[0].startswith("scan_in") else "port %s" % ports[0]
+        inst = sources[0].getInst()
+        if inst.getName() in scan_flops and sources[0].getMTerm().getName() == "Q":
+            return pin_name(sources[0]), None
+        if not is_scan_buffer(inst, spares):
+            return pin_name(sources[0]), "%s is no scan flop" % pin_name(sources[0])
+        net = signal_pins(inst, "INPUT")[0].getNet()
+    return None, "no source"
+
+
+def scan_sinks(net, spares, scan_flops):
+    """Scan inputs and scan outputs that a net feeds, seen through the buffers of the scan path."""
+    found = []
+    queue = [net] if net is not None else []
+    seen = set()
+    while queue:
+        net = queue.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        found += [bterm.getName() for bterm in net.getBTerms() if bterm.getName().startswith("scan_out")]
+        for iterm in loads(net):
+            inst = iterm.getInst()
+            if inst.getName() in scan_flops and iterm.getMTerm().getName() == "SCD":
+                found.append(pin_name(iterm))
+            elif is_scan_buffer(inst, spares):
+                queue.extend(output.getNet() for output in signal_pins(inst, "OUTPUT") if output.getNet())
+    return found
+
+
 def read_spares(block):
     spares = {}
     ties = {}
@@ -169,9 +238,83 @@ def read_spares(block):
             spares[inst.getName()] = {"inst": inst, "cluster": cluster, "kind": kind}
         elif TIE_KIND.match(kind):
             ties[inst.getName()] = {"inst": inst, "cluster": cluster, "kind": kind}
+
+    # A spare is in use once any pin is on a net other than its own cluster's tie nets. An output
+    # left open and an input left open do not count; the tie check reports the open input.
+    tie_nets = {}
+    for entry in ties.values():
+        for output in signal_pins(entry["inst"], "OUTPUT"):
+            if output.getNet() is not None:
+                tie_nets.setdefault(entry["cluster"], set()).add(output.getNet().getName())
     for entry in spares.values():
-        entry["used"] = [output for output in signal_pins(entry["inst"], "OUTPUT") if output.getNet() is not None]
+        own = tie_nets.get(entry["cluster"], set())
+        entry["used"] = [iterm for iterm in entry["inst"].getITerms() if iterm.getSigType() not in SUPPLY
+                         and iterm.getNet() is not None and iterm.getNet().getName() not in own]
     return spares, ties
+
+
+def tied(net):
+    """Supply nets and nets driven by a tie cell, of the spares or of the design."""
+    if net.isSpecial() or net.getSigType() in SUPPLY:
+        return "supply net %s" % net.getName()
+    masters = [driver.getInst().getMaster().getName() for driver in drivers(net)]
+    if any(master in TIE_MASTERS.values() for master in masters):
+        return "tie net %s" % net.getName()
+    return None
+
+
+def check_used(report, spares):
+    faults = []
+    used = [name for name, entry in sorted(spares.items()) if entry["used"]]
+    for name in used:
+        for iterm in signal_pins(spares[name]["inst"], "INPUT"):
+            net = iterm.getNet()
+            if net is None:
+                faults.append("%s unconnected" % pin_name(iterm))
+            elif tied(net):
+                faults.append("%s on %s" % (pin_name(iterm), tied(net)))
+            elif not drivers(net) and not net.getBTerms():
+                faults.append("%s on undriven net %s" % (pin_name(iterm), net.getName()))
+    report.check("used", not faults,
+                 "every input of %d used spares on a driven net of the change, none tied%s"
+                 % (len(used), ("; " + "; ".join(faults[:LISTED])) if faults else ""))
+
+
+def check_used_flops(report, block, spares, leaves, scan_flops):
+    flops = [name for name, entry in sorted(spares.items()) if entry["used"] and entry["kind"] == "flop"]
+    faults = []
+    for name in flops:
+        clock = spares[name]["inst"].findITerm("CLK").getNet()
+        if clock is None or clock.getName() not in leaves:
+            driver = drivers(clock) if clock is not None else []
+            faults.append("%s/CLK on %s%s, no clock leaf" % (name, clock.getName() if clock else "nothing",
+                                                             " driven by %s" % pin_name(driver[0]) if driver else ""))
+    report.check("leaf", not faults,
+                 "%d used spare flops clocked from a leaf of the clock tree (%d leaves)%s"
+                 % (len(flops), len(leaves), ("; " + "; ".join(faults[:LISTED])) if faults else ""))
+
+    enable = scan_enable_network(block, set(spares))
+    faults = []
+    links = []
+    for name in flops:
+        inst = spares[name]["inst"]
+        sce = inst.findITerm("SCE").getNet()
+        if sce is None or sce.getName() not in enable:
+            faults.append("%s/SCE on %s, off the scan enable network" % (name, sce.getName() if sce else "nothing"))
+        source, error = scan_source(inst.findITerm("SCD").getNet(), set(spares), scan_flops - {name})
+        if error:
+            faults.append("%s/SCD from %s" % (name, error))
+        following = scan_sinks(inst.findITerm("Q").getNet(), set(spares), scan_flops - {name})
+        if len(following) != 1:
+            faults.append("%s/Q feeds %d scan inputs%s" % (name, len(following),
+                                                          " (%s)" % " ".join(following) if following else ""))
+        if not error and len(following) == 1:
+            links.append("%s to %s to %s" % (source, name, following[0]))
+    report.check("chain", not faults and enable,
+                 "%d used spare flops on a chain: SCE on the %d nets from scan_en, SCD from a scan flop or "
+                 "scan_in, Q to one scan flop or scan_out, through the buffers of the scan path%s"
+                 % (len(flops), len(enable), ("; " + "; ".join(faults[:LISTED])) if faults else
+                    ("; " + "; ".join(links)) if links else ""))
 
 
 def check_clusters(report, spares, ties, clusters, sites):
@@ -270,7 +413,7 @@ def check_ties(report, spares, ties, sites):
                                                          " ".join(strangers + [b.getName() for b in net.getBTerms()])
                                                          or "the supply"))
     report.check("ties", not faults,
-                 "every input of %d unused spares held by a tie of its own cluster, at most %d inputs a tie "
+                 "every input of %d free spares held by a tie of its own cluster, at most %d inputs a tie "
                  "(largest %d)%s" % (sum(1 for entry in spares.values() if not entry["used"]), TIE_LOADS, worst,
                                      ("; " + "; ".join(faults[:LISTED])) if faults else ""))
 
@@ -280,8 +423,10 @@ def check_scan_and_clock(report, block, spares, ties, port):
     faults = []
     for name, entry in sorted(spares.items()):
         # A used spare may read a register whose output also feeds the next scan input, so only its
-        # outputs are held to the scan rule.
-        pins = entry["used"] if entry["used"] else entry["inst"].getITerms()
+        # outputs are held to the scan rule. A used flop belongs on a chain, which the chain check follows.
+        if entry["used"] and entry["kind"] == "flop":
+            continue
+        pins = signal_pins(entry["inst"], "OUTPUT") if entry["used"] else entry["inst"].getITerms()
         for iterm in pins:
             net = iterm.getNet()
             if net is not None and iterm.getSigType() not in SUPPLY and net.getName() in scan:
@@ -290,10 +435,10 @@ def check_scan_and_clock(report, block, spares, ties, port):
                  "no spare pin on the %d scan nets (scan ports, SCD and SCE of the registers, back through "
                  "buffers)%s" % (len(scan), ("; " + "; ".join(faults[:LISTED])) if faults else ""))
 
-    nets, sinks = clock_network(block, port, set(spares))
+    nets, leaves, sinks = clock_network(block, port, set(spares))
     if nets is None:
         report.check("clock", False, "no clock port %s or no net on it" % port)
-        return
+        return set()
     # Registers clocked from outside the traced network mean the trace missed a cell type.
     stray = []
     for inst in block.getInsts():
@@ -306,13 +451,17 @@ def check_scan_and_clock(report, block, spares, ties, port):
     for name, entry in sorted({**spares, **ties}.items()):
         for iterm in entry["inst"].getITerms():
             net = iterm.getNet()
+            if entry.get("used") and entry["kind"] == "flop" and iterm.getMTerm().getName() == "CLK":
+                continue
             if net is not None and iterm.getSigType() not in SUPPLY and net.getName() in nets:
                 faults.append("%s on clock net %s" % (pin_name(iterm), net.getName()))
     report.check("clock", not faults,
-                 "no spare or tie pin on the %d clock nets from %s (%d register and %d macro clock pins%s)%s"
+                 "no spare or tie pin on the %d clock nets from %s but the clock pins of used spare flops "
+                 "(%d register and %d macro clock pins%s)%s"
                  % (len(nets), port, sinks["register"], sinks["macro"],
                     ", also %s" % shown(sinks["other"]) if sinks["other"] else "",
                     ("; " + "; ".join(faults[:LISTED])) if faults else ""))
+    return leaves
 
 
 def main():
@@ -362,12 +511,13 @@ def main():
         print("%-6s %-22s %6d %5d" % (kind, master, len(members), sum(1 for entry in members if entry["used"])))
     print("%-6s %-22s %6d %5s" % ("ties", "sg13g2_tielo, tiehi", len(ties), "-"))
 
-    # Nearest cluster with a free spare flop for every register
+    # Nearest cluster with a free spare flop for every register, used spare flops included
+    used_flops = [entry["inst"] for entry in spares.values() if entry["kind"] == "flop" and entry["used"]]
     free_flops = {entry["cluster"]: centre(entry["inst"], units) for entry in spares.values()
                   if entry["kind"] == "flop" and not entry["used"]}
     served = {cluster: [] for cluster in clusters}
     distances = []
-    for inst in registers:
+    for inst in registers + used_flops:
         x, y = centre(inst, units)
         if free_flops:
             distance, cluster = min((abs(x - fx) + abs(y - fy), cluster) for cluster, (fx, fy) in free_flops.items())
@@ -386,6 +536,23 @@ def main():
         print("%-7s %8.1f %8.1f %d/%-3d %9d %8.1f  %-20s %s"
               % (cluster, x, y, len({entry["kind"] for entry in members}), len(KINDS), len(served[cluster]),
                  max(served[cluster], default=0.0), reasons.get(cluster, "-"), ", ".join(used) or "-"))
+
+    # Used spares and their nets
+    used = [(name, entry) for name, entry in sorted(spares.items()) if entry["used"]]
+    print()
+    print("used spares: %d" % len(used))
+    for name, entry in used:
+        pins = {io: " ".join("%s%s%s" % (iterm.getMTerm().getName(), arrow, iterm.getNet().getName() if iterm.getNet() else "open")
+                             for iterm in signal_pins(entry["inst"], io)) for io, arrow in (("INPUT", "<"), ("OUTPUT", ">"))}
+        print("  %-16s %-22s inputs %s  outputs %s" % (name, entry["inst"].getMaster().getName(),
+                                                      pins["INPUT"], pins["OUTPUT"]))
+
+    # Registers out of reach of a free spare flop
+    beyond = sorted((entry for entry in distances if entry[0] > args.reach), reverse=True)
+    print()
+    print("registers beyond %.0f um of a free spare flop: %d" % (args.reach, len(beyond)))
+    for distance, name, cluster in beyond:
+        print("  %-48s %7.1f um to %s" % (name, distance, cluster))
     print()
 
     report = Report()
@@ -404,18 +571,24 @@ def main():
                  "%d spares in %d standard cells, %.2f%% (%.1f%% to %.1f%%; fill, tap, decap and tie cells not counted)"
                  % (len(spares), standard, 100 * share, 100 * SHARE_MIN, 100 * SHARE_MAX))
 
+    # The reach is a rule of the base. Once spares are used it is a figure for the next change.
     if distances:
         worst = max(distances)
         mean = sum(distance for distance, _, _ in distances) / len(distances)
-        beyond = sum(1 for distance, _, _ in distances if distance > args.reach)
-        report.check("distance", worst[0] <= args.reach,
-                     "%d registers to the nearest free spare flop: max %.1f um (%s, %s), mean %.1f um, "
-                     "%d beyond %.0f um" % (len(distances), worst[0], worst[1], worst[2], mean, beyond, args.reach))
+        text = ("%d registers to the nearest free spare flop: max %.1f um (%s, %s), mean %.1f um, %d beyond %.0f um"
+                % (len(distances), worst[0], worst[1], worst[2], mean, len(beyond), args.reach))
+        if used:
+            report.note("distance", text + ", not a rule once spares are used")
+        else:
+            report.check("distance", worst[0] <= args.reach, text)
     else:
-        report.check("distance", False, "no free spare flop for %d registers" % len(registers))
+        report.check("distance", False, "no free spare flop for %d registers" % len(registers + used_flops))
 
     check_ties(report, spares, ties, sites)
-    check_scan_and_clock(report, block, spares, ties, args.clock_port)
+    leaves = check_scan_and_clock(report, block, spares, ties, args.clock_port)
+    check_used(report, spares)
+    scan_flops = {inst.getName() for inst in registers + used_flops}
+    check_used_flops(report, block, spares, leaves, scan_flops)
 
     loose = []
     for name, entry in sorted({**spares, **ties}.items()):

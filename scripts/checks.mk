@@ -82,9 +82,10 @@ check-rc-correlation:
 
 # Stage margins; RECORD=1 adds this run to the runs table
 STAGE_SIGNOFF_REPORT = $(BUILD)/signoff/sk_flagger/report.json
+STAGE_RESULTS = $(CHECKS_RESULTS)
 
 check-stage-margins:
-	$(PYTHON) scripts/stage_margins.py --results $(CHECKS_RESULTS) --signoff $(STAGE_SIGNOFF_REPORT) \
+	$(PYTHON) scripts/stage_margins.py --results $(STAGE_RESULTS) --signoff $(STAGE_SIGNOFF_REPORT) \
 	  --build $(CHECKS_BUILD)/stage $(if $(RECORD),--record runs/stage_margins.csv)
 
 # TopMetal2 belongs to the chip
@@ -146,8 +147,9 @@ check-crossings:
 	exit $$failed
 
 # Spare cells against the flow's placement plan
-SPARES_DATABASE = $(FINAL_ODB)
-SPARES_SITES = $(CHECKS_RESULTS)/spare_sites.json
+# A metal-only change keeps the base's plan, so a variant folder without its own takes the base's.
+SPARES_DATABASE = $(CHECKS_RESULTS)/6_final.odb
+SPARES_SITES = $(firstword $(wildcard $(CHECKS_RESULTS)/spare_sites.json) $(FLOW_RESULTS)/spare_sites.json)
 
 .PHONY: check-spares
 
@@ -158,6 +160,20 @@ check-spares:
 	  status=$$?; grep -v "^\[INFO\|^\[WARNING ORD-0039" $(CHECKS_BUILD)/spares/spares.log; \
 	  grep -q "^CHECK-SPARES " $(CHECKS_BUILD)/spares/spares.log || echo "CHECK-SPARES FAIL: no verdict, status $$status"; \
 	  grep -q "^CHECK-SPARES PASS" $(CHECKS_BUILD)/spares/spares.log || status=1; exit $$status
+
+# Layers other than metal and via of a metal-only change against its base
+BASE_GDS = $(FLOW_RESULTS)/6_final.gds
+LAYERS_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+LAYERS_CSV = $(CHECKS_BUILD)/base_layers/layers.csv
+
+.PHONY: check-base-layers
+
+check-base-layers:
+	@test -n "$(CHANGED_GDS)" || { echo "BASE-LAYERS FAIL: CHANGED_GDS is not set"; exit 1; }
+	@test -n "$(PYTHON_EXE)" || { echo "BASE-LAYERS FAIL: PYTHON_EXE is not set"; exit 1; }
+	mkdir -p $(dir $(LAYERS_CSV))
+	nice $(PYTHON_EXE) scripts/compare_layers.py --base $(BASE_GDS) --changed $(CHANGED_GDS) --layers $(LAYERS_MAP) \
+	  --csv $(LAYERS_CSV) --threads 4
 
 # Power by group at the typical corner, with the workload's activity
 # The sign-off run's SPEF belongs to the final database. Any other database, such as a stage's

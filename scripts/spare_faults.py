@@ -7,7 +7,8 @@ import sys
 import odb
 from openroad import Design, Tech
 
-FAULTS = ["supply", "level", "cluster", "clock", "scan", "loose"]
+FAULTS = ["supply", "level", "cluster", "clock", "scan", "loose", "tied", "reset", "chain", "leaf"]
+TIE_MASTERS = ("sg13g2_tielo", "sg13g2_tiehi")
 
 
 def spare(block, cluster, kind):
@@ -17,11 +18,30 @@ def spare(block, cluster, kind):
     return inst
 
 
-def nearest_register(block, inst):
+def driver(net):
+    outputs = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    return outputs[0].getInst() if outputs else None
+
+
+def nearest_register(block, inst, reset=False):
     x, y = inst.getLocation()
     registers = [other for other in block.getInsts() if other.getMaster().getName().startswith("sg13g2_sdfrbpq_")
                  and not other.getName().startswith("spare_") and other.findITerm("SCD").getNet() is not None]
+    if reset:
+        registers = [other for other in registers if driver(other.findITerm("RESET_B").getNet()) is not None
+                     and driver(other.findITerm("RESET_B").getNet()).getMaster().getName() not in TIE_MASTERS]
     return min(registers, key=lambda other: abs(other.getLocation()[0] - x) + abs(other.getLocation()[1] - y))
+
+
+def link(block, flop, register, pins=("CLK", "D", "RESET_B", "SCE")):
+    """Spare flop as a copy of a register, put on the register's chain just ahead of it."""
+    for pin in pins:
+        move(flop.findITerm(pin), register.findITerm(pin).getNet())
+    scan_input = register.findITerm("SCD")
+    move(flop.findITerm("SCD"), scan_input.getNet())
+    linked = odb.dbNet.create(block, "spare_fault_link")
+    move(flop.findITerm("Q"), linked)
+    return scan_input, linked
 
 
 def move(iterm, net):
@@ -106,6 +126,49 @@ def main():
         inst.setDoNotTouch(False)
         inst.setPlacementStatus("PLACED")
         change = "spare_%s_inv no longer dont_touch, PLACED" % cluster
+
+    # Gate in use with one input left on its tie
+    elif args.fault == "tied":
+        gate = spare(block, cluster, "nand2")
+        nearest = nearest_register(block, gate)
+        source = nearest.findITerm("Q").getNet()
+        move(gate.findITerm("A"), source)
+        move(gate.findITerm("Y"), odb.dbNet.create(block, "spare_fault_tied"))
+        change = "spare_%s_nand2/A moved to %s, Y to a new net, B left on its tie" % (cluster, source.getName())
+
+    # Flop linked into a chain with its reset left on the tie
+    elif args.fault == "reset":
+        flop = spare(block, cluster, "flop")
+        nearest = nearest_register(block, flop, reset=True)
+        scan_input, linked = link(block, flop, nearest, ("CLK", "D", "SCE"))
+        move(scan_input, linked)
+        change = "spare_%s_flop linked ahead of %s, RESET_B left on its tie" % (cluster, nearest.getName())
+
+    # Flop wired as a copy of a register, but the chain goes past it
+    elif args.fault == "chain":
+        flop = spare(block, cluster, "flop")
+        nearest = nearest_register(block, flop, reset=True)
+        scan_input, linked = link(block, flop, nearest)
+        change = "spare_%s_flop copies %s and taps its scan input, Q feeds no scan input" % (cluster, nearest.getName())
+
+    # Flop linked into a chain but clocked from a net above the leaves
+    elif args.fault == "leaf":
+        flop = spare(block, cluster, "flop")
+        nearest = nearest_register(block, flop, reset=True)
+        scan_input, linked = link(block, flop, nearest)
+        move(scan_input, linked)
+        clock = nearest.findITerm("CLK").getNet()
+        while driver(clock) is not None:
+            cell = driver(clock)
+            clock = (cell.findITerm("CLK") or cell.findITerm("A")).getNet()
+            sinks = [iterm for iterm in clock.getITerms() if iterm.isInputSignal() and (
+                iterm.getInst().getMaster().isBlock() or (iterm.getMTerm().getName() == "CLK" and
+                                                          iterm.getInst().getMaster().getName().startswith("sg13g2_sdfrbpq_")))]
+            if not sinks:
+                break
+        move(flop.findITerm("CLK"), clock)
+        change = "spare_%s_flop linked ahead of %s, CLK on %s above its leaf" % (cluster, nearest.getName(),
+                                                                                  clock.getName())
 
     design.writeDb(args.output)
     print("spare_faults: %s, written to %s" % (change, args.output))
