@@ -11,7 +11,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
 
-.PHONY: help test model-test bench early signoff
+.PHONY: help test model-test bench eco-bench early signoff signoff-base
 
 help:
 	@echo "make test        what CI runs: model checks, cases, sign-off of the sources and bench, NUM_SCALES 3 and 4, flow through placement, early sign-off"
@@ -28,10 +28,14 @@ model-test:
 bench: cases
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/bench
 
+# The change's RTL and bench, with the same checks
+eco-bench: cases eco-rtl
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/$(ECO)_bench
+
 early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
-test: model-test bench scales place check-floorplan early
+test: model-test bench eco-bench scales place check-floorplan early
 
 # Whole sign-off
 # The command and every own check run even when one fails, and the target fails if any did.
@@ -40,7 +44,17 @@ OWN_CHECKS = check-floorplan check-crossings check-reset-x check-scan-shift chec
 
 # The bench, gate simulation, mutants and power read the generated cases.
 # RECORD=1 also writes this run's figures into runs/signoff.csv and runs/stage_margins.csv.
-signoff: flow cases
+# Release 1.4 is the replacement-off change on release 1.3's base: make signoff builds the base
+# from rtl/ (release 1.3's RTL), the changed RTL's netlist and the change on the base's final
+# database, then signs off the change. make signoff-base signs off the base alone.
+signoff: flow cases eco-synth
+	$(MAKE) eco-change
+	status=0; \
+	signoff run $(ECO_CONFIG) -j 8 --out $(BUILD)/signoff/$(ECO) $(if $(RECORD),--record) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
+
+signoff-base: flow cases
 	status=0; \
 	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/sk_flagger $(if $(RECORD),--record) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \

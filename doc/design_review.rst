@@ -399,3 +399,76 @@ reported the findings S1 to S7.
        are added by the flow after global placement, so that a change after
        the base masks can be made on metal alone.
      - This review.
+
+Release 1.4 makes the replacement-off bit on release 1.3's base layers (*Design
+plan of the spectral kurtosis RFI flagger*, section The replacement-off
+change). One reviewer, with only the requirements, the plan and the interface,
+reported the findings M1 to M7. Three that were reported as serious (M1 to M3)
+did not hold on the netlist, and the plan's text that led to them is corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The plan said ``force_parity`` was at the fanout limit, so its new
+       buffer input would give it nine loads.
+     - serious as reported; not a fault
+     - The base net has seven loads, so with the buffer it has eight. The
+       plan's text is corrected.
+     - The change stage's fanout check of every changed net, and the
+       sign-off's electrical check on the change.
+   * - M2
+     - The six new registers are spare flops whose names differ from the
+       resynthesized netlist's, and ``status[4]`` of the base is
+       ``status[6]`` there, so a proof that matches registers by name leaves
+       them unmatched.
+     - serious as reported
+     - None in the design. The sign-off's equivalence matches renamed and
+       merged registers itself and has no setting for a map. Each new flop's
+       next state was built to equal its register's in the resynthesized
+       netlist, cell by cell.
+     - ``equiv`` and ``rtl`` of the change's sign-off.
+   * - M3
+     - If ``status[7]`` took a fill bit on each shift, as the other words
+       do, the patch's multiplexer, which holds it, would differ from the
+       RTL after slot 513.
+     - serious as reported; not a fault
+     - Word 527 (``status[15]`` in the RTL) is not shifted; it holds from
+       the sample to the next one, so its bit 7 holds too. The plan states
+       each new register's full next state.
+     - ``equiv`` of the change's sign-off, and the bench's check of word
+       527 in every output frame.
+   * - M4
+     - The 835 um added to the south copy of ``output_start`` contradicts a
+       cluster beside ``integral_shift``, whose select is already on that
+       copy.
+     - minor
+     - ``integral_shift`` takes a buffered copy of ``output_start_south``,
+       whose fanout buffers are full; the tap is on the copy at the channel,
+       790 um west. The plan now says so, with the delay it adds.
+     - The change's sign-off timing.
+   * - M5
+     - The rule that a spare flop which copies a register keeps its scan
+       pins tied leaves a clocked flop on no chain, against full scan.
+     - minor
+     - Every used spare flop is linked into a chain in the same patch.
+     - ``make check-spares`` and the scan shift on the change.
+   * - M6
+     - ``make check-spares`` fails a spare on a chain or a clock net, which
+       every used flop of this change is.
+     - minor
+     - The check reports used spares apart and checks them as used.
+     - ``make check-spares`` on the change.
+   * - M7
+     - The plan's delays were low: a ``sdfrbpq_1`` driving 628 um takes
+       about 0.86 ns from clock to Q, and the NOR2 into the select's six
+       loads about 0.6 ns.
+     - minor
+     - The plan gives the measured slacks of the new paths from the run.
+     - The change's sign-off timing.

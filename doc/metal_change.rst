@@ -6,20 +6,32 @@ every cluster, so that only the metal and via masks are made again. We start fro
 database of the base variant, apply a patch file that names the connections to make and to
 cut, route the changed nets again and write the result as a flow variant of its own
 (``metal_change``). Every cell of the base, fill and spares included, keeps its master and
-place, and the sign-off configuration ``signoff/metal_change.toml`` holds the result to that.
+place, and the sign-off configuration holds the result to that.
+
+Release 1.4 is such a change: the replacement-off bit (``CONTROL[10]``) on release 1.3's base
+layers, described below under *The replacement-off change*. The rehearsal of release 1.3, which
+kept the function, is described last.
 
 Running a change
 ----------------
 
 .. code-block:: sh
 
-   make metal-change PATCH=flow/changes/rehearsal.patch
+   make eco-change       # the replacement-off change of release 1.4
+   make eco-signoff      # its sign-off, signoff/replace_off.toml
+   make eco-checks       # the project's own checks on it
+
+   make metal-change PATCH=flow/changes/rehearsal.patch     # any other patch
    make signoff-metal-change
 
-The first target reads ``build/flow/results/ihp-sg13g2/sk_flagger/base/6_final.odb``, runs
+``make eco-change`` builds the base if it is not built, resynthesizes the changed RTL
+(``make eco-synth``), and runs ``make metal-change`` with ``eco/replace_off/layout.patch``,
+``METAL_CHANGE=replace_off`` and ``METAL_CHANGE_ROUTE=all``. ``make metal-change`` reads
+``build/flow/results/ihp-sg13g2/sk_flagger/base/6_final.odb``, runs
 ``flow/metal_change.tcl`` and then the flow's own final report and GDS for the variant. The
 hand-off views (LEF, Liberty and SPEF by corner, netlist, SDC by mode and the GDS) go to
-``build/metal_change/handoff``. The run time, from the start of the script to the last view,
+``build/VARIANT/handoff``, and ``make eco-change`` adds the spare list of the changed
+database (``spares.csv``) and the layers that the change alters (``changed_layers.csv``). The run time, from the start of the script to the last view,
 is written to ``run_time.log`` in the variant's log folder.
 
 Patch file
@@ -62,30 +74,72 @@ Routing
 -------
 
 The changed nets lose their wires and get new global routes within
-``global_route -start_incremental`` and ``-end_incremental``. The detailed router then routes
-them, and also rips up and redraws some wires of neighbouring nets (21 nets besides the two
-changed ones in the first trial). Nothing may be placed, so antenna faults are repaired by layer
-change only. ``repair_antennas -jumper_only`` inserts jumpers only while no net of the block
-has detailed wires, so on the final database it merely checks the new global routes. A net that
-the detailed route leaves over the antenna ratio loses its wires and is routed again from its
+``global_route -start_incremental`` and ``-end_incremental``. Two scopes of detailed
+routing follow, chosen with ``METAL_CHANGE_ROUTE``:
+
+* ``nets`` (the default, used by the rehearsal): only the changed nets are routed again,
+  and the router also rips up and redraws some wires of neighbouring nets (21 nets besides
+  the two changed ones in the first trial).
+* ``all`` (used by the replacement-off change): every signal net loses its wires after the
+  global route, and the detailed router routes the whole block again from the global
+  routes, as the flow's own detailed route does. With ``nets``, that change left thousands
+  of shorts and spacing faults at its used spares in every trial (run r22). The kept wires of
+  the neighbours covered the access points that the spares' pins needed once all six pins of
+  a flop and the pins of the cells beside it were in use, and the router did not repair them
+  in 64 iterations. A whole route took about ten minutes, as in the flow. The metal and via
+  masks are made again in either case, and the cells do not move.
+
+When the router stops on a pin without an access point (DRT-1231), which happened twice with
+``nets``, the stage removes the wires of every net within 1 um of that cell, up to Metal3, and
+routes again, up to three times.
+
+Nothing may be placed, so antenna faults are repaired by layer change only.
+``repair_antennas -jumper_only`` inserts jumpers only while no net of the block has detailed
+wires, so on the final database it merely checks the new global routes. A net that the
+detailed route leaves over the antenna ratio loses its wires and is routed again from its
 guides, up to three times, before the stage fails. One round was needed in two of the three
-trials, and it cleared the fault each time.
+trials of the rehearsal, and it cleared the fault each time.
 
 Note that the router reports no open. On the trial build, the pins of
 ``u_pyramid.u_pyr_b.u_macro`` lie off the routing grid (DRT-0418), and a changed net on
 ``A_DOUT[62]`` was routed to its two flop pins but not to the macro, with no violation
-reported. The stage therefore checks that every pin of a changed net touches its wire. A change
-on a net with a macro pin should be avoided, or tapped from a cell pin of that net instead.
+reported. The stage therefore checks that every pin of a changed net touches its wire, and of
+every net with ``all``. A change on a net with a macro pin should be avoided, or tapped from a
+cell pin of that net instead.
 
 Sign-off
 --------
 
-``signoff/metal_change.toml`` includes the block's locked limits and has the block's macros,
-modes, inserted scan and crossings. Its ``[frozen]`` table starts from the base's final
-database and keeps ``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins``,
-``pin_order`` and ``outline``. A spare flop that is taken into use becomes a new clock sink, so
-``spare_c*_flop`` is excepted. Equivalence compares the change with the base's synthesized
-netlist, because a metal-only change keeps the function.
+Both configurations include the block's locked limits and have the block's macros, modes,
+inserted scan and crossings. Their ``[frozen]`` tables start from the base's final database
+and keep ``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and
+``outline``. A spare flop that is taken into use becomes a new clock sink, so it is excepted by
+name. ``signoff/replace_off.toml`` takes its RTL, bench and model from
+``eco/replace_off/design.json`` and compares the layout with the resynthesized changed RTL
+(``files.synth``). ``signoff/metal_change.toml``, for a change that keeps the function,
+compares it with the base's synthesized netlist.
+
+``make eco-checks`` runs the project's own checks on the change: the base's placement,
+stage databases and floorplan with the change's final database, GDS, views and RTL.
+``make check-base-layers`` compares the change's GDS with the base's on every layer, where
+every layer other than metal and via must be identical, and lists the metal and via layers that
+differ with the area of the difference. ``make check-spares`` checks a used spare as used (every
+input from the patch, a flop's clock on a leaf and its scan pins on a chain) and reports the
+distance from every register to the nearest free spare flop as a figure.
+
+The replacement-off change
+--------------------------
+
+``eco/replace_off/rtl.patch`` adds ``CONTROL[10]`` to a copy of ``rtl/``, and
+``eco/replace_off/layout.patch`` builds the same logic from 26 spares of eight clusters on the
+base's routed database: six flops, seven MUX2, three inverters, three NOR2, one AOI21 and six
+``buf_8`` (plan, section The replacement-off change, gives the registers, the cut points and
+the reasons). Each new flop is clocked from a leaf of its own gated clock, reset from a reset
+net of that leaf's registers, and linked into its chain right after one of them. The base
+nets ``header[10]``, ``force_parity`` and the long net of ``integral_replace_off`` are
+buffered with the clusters' ``buf_8``, and six of the eight loads of ``flag_6`` move to the new
+replacement select. The patch names the nets of release 1.3's build, which ``make flow``
+rebuilds from ``rtl/`` exactly (run r22 compared every GDS layer with release 1.3's).
 
 Rehearsal
 ---------

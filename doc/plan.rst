@@ -1169,10 +1169,151 @@ that the change clocks allowed to join the tree. The README gives the steps.
 
 A spare flop that copies or retimes a register takes its clock from the leaf
 of that register, which has a free slot, its reset from a reset net with a
-free load near it, and the data of the register. Its scan pins stay tied, so
-it is on no chain. A change that adds state, not a copy of a register, must
-link the flop into the nearest chain in the same patch (SCD from the chain,
-SCE from that chain's scan enable).
+free load near it, and the data of the register. Every spare flop that a change
+uses is linked into a chain in the same patch, right after a register of its
+own leaf (SCD from that register's Q, SCE from a scan enable net with a free
+load), so that the block stays full scan. The rehearsal of release 1.3 left its
+flop off the chains, which the scan-shift check then reported.
+
+The replacement-off change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds ``CONTROL[10]`` (``replace_off``) to release 1.3 on metal
+only. With the bit in force for its span, a flagged integral leaves as computed
+and keeps its flag, and status word 527 carries the bit in bit 7 (Interface of
+the spectral kurtosis RFI flagger, sections *Registers* and *Status words*).
+The RTL in ``rtl/`` stays release 1.3's, so that ``make`` rebuilds the base
+layers from it, and the change to the RTL is the patch
+``eco/replace_off/rtl.patch``, which ``make eco-rtl`` applies to a copy in
+``build/eco/replace_off/rtl``. ``make eco-synth`` synthesizes that copy with
+the base's settings. Its netlist is the reference of the change: the bench
+runs on it, and sign-off proves the changed layout equivalent to it.
+
+The bit follows the output shift through the same registers, one more of
+each, and resynthesis gives exactly six new registers against the base's
+netlist. ``status[4]`` of the base and ``status[6]`` of the new netlist are the
+same merged register (bits 4 and 6 of word 527 both hold the constant 1 of
+``NUM_SCALES``), so it needs no change.
+
+======================================  ================  =======================================
+Register (resynthesized name)           Clock             Next state
+======================================  ================  =======================================
+``u_config.shadow_replace_off``         ``shadow_clk``    ``header[10]`` when the address is 0x01
+``u_config.staged_replace_off``         ``staged_clk``    ``shadow_replace_off``
+``u_config.replace_even``               ``force_clk``     staged bit when ``force_parity`` is 0
+``u_config.replace_odd``                ``force_clk``     staged bit when ``force_parity`` is 1
+``u_egress.integral_replace_off``       ``output_clk``    at ``output_start``, the bit of the
+                                                          span by ``span_parity`` if the frame
+                                                          has integrals, else 0
+``u_egress.status[7]``                  ``output_clk``    ``integral_replace_off`` at the sample
+======================================  ================  =======================================
+
+Beside these, three cones of the base change: the replacement select
+(``flag_6`` and not ``integral_replace_off``), the next state of word 526's
+bit 7 (``status[23]``), which now shifts in ``status[7]`` instead of 0, and
+bit 10 of the CONTROL read into ``reply_data[10]``. Bit 10 of the read data
+and of word 526 already exists, because ``ID`` reads 1 there, and word 525's
+bit 10 exists as the shift stage behind it. Word 527 is not shifted, so
+``status[7]`` holds from one sample to the next.
+
+Cut points and spares
+^^^^^^^^^^^^^^^^^^^^^
+
+The cut points were found in release 1.3's final netlist by tracing each
+register's next-state cone. Every new register takes the spare flop of the
+cluster nearest to a leaf of its own gated clock with a free slot, and its
+reset and scan enable from nets of that leaf's registers that have a free
+load. Each new flop is linked into its chain right after a register of the
+same leaf, so that the new scan link has no skew, and the old successor's SCD
+moves to the new flop's Q.
+
+=============  ===========================  ============================  ==============================
+Cluster        Spares used                  Function                      Clock leaf, chain position
+=============  ===========================  ============================  ==============================
+c51            flop, MUX2, NOR2             ``shadow_replace_off`` and    leaf 252, after
+                                            the shift-in select of        ``shadow_enable[3]``
+                                            word 526
+c72            flop, MUX2                   ``staged_replace_off``, word  leaf 277, after
+                                            526 bit 7 shift-in            ``staged_high[8]``
+c38            flop, MUX2, ``buf_8``        ``replace_even``, buffer of   leaf 224, after
+                                            ``force_parity``              ``shift_odd[1]``
+c64            flop, MUX2, ``buf_8``        ``replace_odd``, buffer of    leaf 228, after
+                                            ``header[10]``                ``threshold_low[32]``
+c20            MUX2, ``buf_8``              bit of the span by parity,    \-
+                                            driven down the east channel
+c13            flop, MUX2, inverter, NOR2,  ``integral_replace_off``,     leaf 333, after
+               ``buf_8``                    driver of its long net north  ``integral_shift[0]``
+c29            inverter, NOR2               replacement select            \-
+c59            flop, MUX2, AOI21,           ``status[7]``, CONTROL bit    leaf 299, after
+               inverter                     10 read term                  ``status[43]``
+=============  ===========================  ============================  ==============================
+
+Two nets of the base were at the fanout limit of 8 where the change needs a
+load, ``header[10]`` and ``flag_6``, and ``force_parity`` had seven loads where
+the change needs two. The c64 buffer takes ``header[10]`` for one of its old
+loads (``timestamp_history[1082]``) and for the new multiplexer. The c38 buffer
+takes ``force_parity`` for both new selects, which leaves that net at eight.
+Six of the eight loads of ``flag_6`` are the replacement multiplexer's select in
+the ``out_value`` cone, and they move to the new select, which the c29 NOR2
+drives (six loads). ``out_flag`` and the scan path keep ``flag_6``, so the flag is
+unchanged.
+
+The egress registers that load ``integral_shift`` sit south of the middle macro
+row, and the configuration registers and the mask unit north of it. The bit of
+the span is therefore chosen north, at the east channel's mouth, and crosses
+once; ``integral_replace_off`` is placed beside ``integral_shift`` and crosses
+back once through its ``buf_8``. Both nets run through the east channel, so
+the change adds two crossing nets and none outside a channel. The enable
+``nand(output_start, output_integrals)`` comes from the south copy that
+``integral_shift`` uses. ``integral_shift`` takes ``output_start`` through three
+fanout buffers with eight loads each, so the new multiplexer takes it from the
+channel buffer's own net, 790 um west of c13.
+
+Timing of the new paths
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Every new path starts and ends at a register in one cycle, and none adds a
+cycle. The estimates below come from half-perimeter wire and the slow Liberty
+delays of the cells; the measured figures are in the run record.
+
+=====================================  ===============  ======================================
+Path                                   Wire estimate    Expected
+=====================================  ===============  ======================================
+``flag_6`` to ``out_value``            252 um + 142 um  the base path plus an inverter and a
+                                                        NOR2, about 0.4 ns; the base's
+                                                        ``out_value`` paths are not the binding ones
+``integral_replace_off`` to the        1,155 um         ``buf_8`` across the channel, under
+select and ``status[7]``                                1.5 ns
+``replace_even/odd`` to                628 um + 428 um  MUX2 and ``buf_8``, about 1.5 ns
+``integral_replace_off``
+``output_start`` (south copy)          835 um           0.1 ns more on that net's buffer; the
+                                                        egress paths from it have several ns
+configuration bits                     under 630 um     under 1 ns
+=====================================  ===============  ======================================
+
+Hold at the fast corner needs attention only on the scan links, where the new
+flop and its predecessor share a leaf, and on the new multiplexers' feedback
+from each flop's Q to its own D, which are as short as the base's own enable
+multiplexers. No delay cell is planned; the spare ``dlygate4sd3_1`` of the
+cluster is the repair if sign-off shows a hold miss.
+
+Findings on the spares
+^^^^^^^^^^^^^^^^^^^^^^
+
+Every new register found a spare flop within 75 um of a leaf of its own gated
+clock with a free slot. Three findings are for the next base spin. First, the
+tie rules leave no spare input for a constant, so a change that needs a 0 or
+1 must make it from logic. Second, three of the nets that the change touches
+were already at the fanout limit, which costs a ``buf_8`` each; a cluster with
+two buffers, or a repair that stops at seven loads on register outputs, would
+leave room. The clusters near the configuration unit and the status bank (c51,
+c59) are each used for three or four cells, so the likely-change clusters
+there should hold a second MUX2. Third, the router found no access point for
+two pins of the changed nets on the routed database (DRT-1231, the c67 MUX2's
+``A1`` and ``reply_data[11]``'s ``SCD``), because the wires of their neighbours
+stayed in place. The change stage now removes the wires of the nets around such
+a cell and routes again, and c72 took the place of c67. Spare sites with a
+free routing track over each input pin would avoid the repair.
 
 Figures and their sources
 -------------------------

@@ -40,10 +40,17 @@ ECO_PATCH = eco/$(ECO)/layout.patch
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/sk_flagger/$(ECO)
 ECO_CONFIG = signoff/$(ECO).toml
 
-.PHONY: eco-change eco-signoff eco-checks
+.PHONY: eco-change eco-signoff eco-checks eco-paths
+
+# Beside the views of the stage, the hand-off gets the spare list of the changed database and
+# the list of the layers that the change alters, with their areas: the masks to make again.
+ECO_HANDOFF = $(BUILD)/$(ECO)/handoff
 
 eco-change: finish eco-synth
-	$(MAKE) metal-change METAL_CHANGE=$(ECO) PATCH=$(ECO_PATCH)
+	$(MAKE) metal-change METAL_CHANGE=$(ECO) PATCH=$(ECO_PATCH) METAL_CHANGE_ROUTE=all
+	$(FLOW_PYTHON) $(FLOW_ROOT)/flow/spare_list.py --database $(ECO_RESULTS)/6_final.odb --output $(ECO_HANDOFF)/spares.csv
+	$(MAKE) check-base-layers CHANGED_GDS=$(ECO_RESULTS)/6_final.gds LAYERS_CSV=$(ECO_HANDOFF)/changed_layers.csv \
+	  CHECKS_BUILD=$(BUILD)/checks/$(ECO)
 
 eco-signoff: cases
 	signoff run $(ECO_CONFIG) -j 8 --out $(BUILD)/signoff/$(ECO) $(if $(RECORD),--record)
@@ -59,4 +66,21 @@ ECO_CHECK_VARS = CHECKS_RESULTS=$(ECO_RESULTS) CHECKS_BUILD=$(BUILD)/checks/$(EC
   BASE_GDS=$(FLOW_RESULTS)/6_final.gds CHANGED_GDS=$(ECO_RESULTS)/6_final.gds
 
 eco-checks:
-	$(MAKE) -k $(OWN_CHECKS) check-base-layers $(ECO_CHECK_VARS)
+	$(MAKE) -k $(OWN_CHECKS) check-base-layers eco-paths $(ECO_CHECK_VARS)
+
+# Worst slack through each net of the patch, setup at slow and hold at fast, func and shift,
+# from the sign-off run's parasitics. A negative slack fails the target.
+eco-paths:
+	mkdir -p $(BUILD)/checks/$(ECO)/paths
+	failed=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    log=$(BUILD)/checks/$(ECO)/paths/$${mode}_$${corner}.log; \
+	    CHANGE_DATABASE=$(ECO_RESULTS)/6_final.odb CHANGE_PATCH=$(ECO_PATCH) \
+	      CHANGE_SPEF_DIR=$(BUILD)/signoff/$(ECO)/parasitics CHANGE_CORNER=$$corner SIGNOFF_MODE=$$mode \
+	      PROJECT_ROOT=$(CURDIR) $(CHECKS_OPENROAD) scripts/change_paths.tcl > $$log 2>&1 || failed=1; \
+	    grep -v "^\[INFO\|^\[WARNING ORD-0039\|^\[WARNING STA" $$log; \
+	    grep -q "^CHANGE PATHS .* worst [0-9]" $$log || failed=1; \
+	  done; \
+	done; \
+	exit $$failed

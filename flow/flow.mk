@@ -182,6 +182,7 @@ METAL_CHANGE = metal_change
 METAL_CHANGE_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/sk_flagger/$(METAL_CHANGE)
 METAL_CHANGE_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/sk_flagger/$(METAL_CHANGE)
 METAL_CHANGE_HANDOFF = $(FLOW_ROOT)/build/$(METAL_CHANGE)/handoff
+METAL_CHANGE_ROUTE = nets
 
 .PHONY: metal-change signoff-metal-change
 metal-change: finish
@@ -191,7 +192,8 @@ metal-change: finish
 	mkdir -p $(METAL_CHANGE_LOGS) $(METAL_CHANGE_HANDOFF)/logs
 	date +%s > $(METAL_CHANGE_LOGS)/start_time
 	$(FLOW_ORFS) run FLOW_VARIANT=$(METAL_CHANGE) RUN_SCRIPT=$(FLOW_ROOT)/flow/metal_change.tcl \
-	  RUN_LOG_NAME_STEM=6_0_metal_change METAL_CHANGE_BASE=$(FINAL_ODB) METAL_CHANGE_PATCH=$(abspath $(PATCH))
+	  RUN_LOG_NAME_STEM=6_0_metal_change METAL_CHANGE_BASE=$(FINAL_ODB) METAL_CHANGE_PATCH=$(abspath $(PATCH)) \
+	  METAL_CHANGE_ROUTE=$(METAL_CHANGE_ROUTE)
 	$(FLOW_ORFS) FLOW_VARIANT=$(METAL_CHANGE) do-6_report do-gds
 	sed '/set_driving_cell/d' $(FLOW_ROOT)/constraints/sk_flagger.sdc > $(METAL_CHANGE_HANDOFF)/logs/views.sdc
 	for corner in slow typ fast; do \
