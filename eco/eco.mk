@@ -40,7 +40,7 @@ ECO_PATCH = eco/$(ECO)/layout.patch
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/sk_flagger/$(ECO)
 ECO_CONFIG = signoff/$(ECO).toml
 
-.PHONY: eco-change eco-signoff eco-checks eco-paths
+.PHONY: eco-change eco-signoff eco-checks eco-paths eco-picture
 
 # Beside the views of the stage, the hand-off gets the spare list of the changed database and
 # the list of the layers that the change alters, with their areas: the masks to make again.
@@ -84,3 +84,10 @@ eco-paths:
 	  done; \
 	done; \
 	exit $$failed
+
+# Picture of the change for a run record: make eco-picture RUN=r23
+eco-picture:
+	test -n "$(RUN)"
+	cd $(FLOW_BUILD) && CHANGE_ODB=$(ECO_RESULTS)/6_final.odb CHANGE_PATCH=$(CURDIR)/$(ECO_PATCH) \
+	  CHANGE_PNG=$(FLOW_BUILD)/change_nets.png $(FLOW_GUI) $(FLOW_ROOT)/flow/save_change_image.tcl
+	convert $(FLOW_BUILD)/change_nets.png -colors 64 runs/$(RUN)_change_nets.png
