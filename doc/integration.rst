@@ -10,6 +10,48 @@ chains and one supply pair, and it is built flat on IHP SG13G2 at 115.5 MHz
 in *Interface of the spectral kurtosis RFI flagger*. These notes give what the
 chip needs to place, connect, power, clock, time and test the block.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with the replacement-off bit (``CONTROL[10]``, and bit 7 of status
+word 527), made by a metal-only change on release 1.3's routed database (*Metal-only change*,
+section The replacement-off change). Cells, their places, the pins, the outline, the supply
+pins and every layer other than metal and via are release 1.3's, so the sections on the
+outline, pins, blockages, reset and scan ports below hold as written. The metal and via
+layers were routed again, so the timing views, the parasitics, the power and the clock
+arrivals are the change's, and ``make eco-change`` writes them into
+``build/replace_off/handoff/``, with two more files: ``spares.csv`` of the changed database,
+where 26 spares are used, and ``changed_layers.csv``, the nine metal and via layers that the
+change alters with the area of the change on each, which are the masks to make again.
+
+=============================================  ==================  ==================
+Figure (sign-off)                              Release 1.3 (r20)   Release 1.4 (r23)
+=============================================  ==================  ==================
+setup slack at slow, ``func``                  +0.693 ns           +0.825 ns
+hold slack at fast                             +0.054 ns           +0.067 ns
+total power on the workload, typical           48.74 mW            48.75 mW
+clock network power                            5.394 mW            5.397 mW
+static IR drop, VDD                            0.228% (2.73 mV)    0.227% (2.72 mV)
+register clock latency at slow (sign-off)      2.097 ns            2.091 ns
+register clock skew at slow (sign-off)         0.393 ns            0.373 ns
+port skew                                      0.132 ns            0.124 ns
+wire length                                    1.8490 m            1.8569 m
+scan flops on chains                           4,665               4,671
+=============================================  ==================  ==================
+
+The six new flops are linked into chains 0 (one), 3 (two), 4 (two) and 5 (one), each right
+after a register of its own clock leaf, so the chains now hold 584, 583, 583, 585, 585, 584, 583
+and 584 flops (chains 0 to 7), 4,671 in all, and a load takes 585 shift cycles.
+``make check-scan-shift`` shifted a pattern through every chain of the change's netlist without
+a wrong bit.
+
+Note that sign-off of release 1.4 is open on one item: three nets far from the change break
+the antenna ratio after the whole route, which no diode can mend on metal alone (see
+``signoff/pending``).
+
+Release 1.3
+-----------
+
 Every figure below comes from run r20, the release run of release 1.3, unless a
 sentence says otherwise. Release 1.3 adds the spare cells (see `Spare cells`_),
 leaves of seven registers in the clock tree and a tree of its own for the test

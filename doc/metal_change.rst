@@ -67,8 +67,8 @@ The stage refuses a patch, with a ``FLW`` error and before anything is routed, w
 
 After routing, the stage compares every instance and every pin with the base. A cell that was
 added, removed, moved, turned or resized, or a pin on a net that the patch does not give it,
-fails the run, as do antenna and routing violations and a pin of a changed net that no shape of
-its new wire touches. The failed database is kept as ``6_0_metal_change-failed.odb``.
+fails the run, as do routing violations and a pin of a changed net that no shape of its new
+wire touches where one touched it in the base. The failed database is kept as ``6_0_metal_change-failed.odb``.
 
 Routing
 -------
@@ -93,12 +93,17 @@ When the router stops on a pin without an access point (DRT-1231), which happene
 ``nets``, the stage removes the wires of every net within 1 um of that cell, up to Metal3, and
 routes again, up to three times.
 
-Nothing may be placed, so antenna faults are repaired by layer change only.
+Nothing may be placed, so antenna faults are repaired by routing only.
 ``repair_antennas -jumper_only`` inserts jumpers only while no net of the block has detailed
-wires, so on the final database it merely checks the new global routes. A net that the
-detailed route leaves over the antenna ratio loses its wires and is routed again from its
-guides, up to three times, before the stage fails. One round was needed in two of the three
-trials of the rehearsal, and it cleared the fault each time.
+wires, so it works with ``all`` (with a margin of 30%) and merely checks the new global routes
+with ``nets``. After the detailed route, each net over the antenna ratio is routed again with
+the nets within 3 um of its cells, no higher than the top layer of its global route, and then
+up to twice more with another seed of the router's order and the nets around its driver and
+gates. A fault that is left is reported (``FLW-0983``) and does not stop the stage, because
+sign-off's antenna check judges the layout. In the replacement-off change the whole route left
+six far nets over the ratio, which the base's wires were not, and the rounds brought them down
+to a few that are listed in ``signoff/pending`` (run r22): the router joins their long runs to
+their drivers through a jog on the layer above, whatever the seed.
 
 Note that the router reports no open. On the trial build, the pins of
 ``u_pyramid.u_pyr_b.u_macro`` lie off the routing grid (DRT-0418), and a changed net on
@@ -139,7 +144,13 @@ net of that leaf's registers, and linked into its chain right after one of them.
 nets ``header[10]``, ``force_parity`` and the long net of ``integral_replace_off`` are
 buffered with the clusters' ``buf_8``, and six of the eight loads of ``flag_6`` move to the new
 replacement select. The patch names the nets of release 1.3's build, which ``make flow``
-rebuilds from ``rtl/`` exactly (run r22 compared every GDS layer with release 1.3's).
+rebuilds from ``rtl/`` exactly (runs r22 and r23 compared every GDS layer with release 1.3's).
+
+In run r23 the stage took 1,775 s to GDS and views, of which 1,494 s in the route and the
+antenna rounds. Sign-off with ``signoff/replace_off.toml`` passed 29 checks, ``frozen`` (no
+cell added, removed, resized or moved), ``equiv`` and ``rtl`` among them, and left the antenna
+check open on three far nets (``signoff/pending``). The change alters nine masks, Metal1 to
+Metal5 and Via1 to Via4, because the whole block was routed again; on Metal1 only 20 um2.
 
 Rehearsal
 ---------

@@ -1273,22 +1273,26 @@ Timing of the new paths
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 Every new path starts and ends at a register in one cycle, and none adds a
-cycle. The estimates below come from half-perimeter wire and the slow Liberty
-delays of the cells; the measured figures are in the run record.
+cycle. The estimates below came from half-perimeter wire and the slow Liberty
+delays of the cells, before the change was routed. ``make eco-paths`` gives the
+measured worst slack through each net of the patch, from sign-off's parasitics
+of run r23 with the block's constraints (no derates): +1.214 ns for setup at
+slow, on the CONTROL read into ``reply_data[10]``, which passes through the old
+read multiplexer; +4.914 ns through the replacement select; and +0.224 ns for
+hold at fast, on the scan link from ``replace_even`` to ``force_parity``.
 
 =====================================  ===============  ======================================
-Path                                   Wire estimate    Expected
+Path                                   Wire estimate    Expected before routing
 =====================================  ===============  ======================================
 ``flag_6`` to ``out_value``            252 um + 142 um  the base path plus an inverter and a
-                                                        NOR2, about 0.4 ns; the base's
-                                                        ``out_value`` paths are not the binding ones
-``integral_replace_off`` to the        1,155 um         ``buf_8`` across the channel, under
-select and ``status[7]``                                1.5 ns
-``replace_even/odd`` to                628 um + 428 um  MUX2 and ``buf_8``, about 1.5 ns
+                                                        NOR2, about 0.6 ns
+``integral_replace_off`` to the        1,155 um         ``buf_8`` across the channel, then
+select and ``status[7]``                                the ``buf_8`` of c29 and c59
+``replace_even/odd`` to                628 um + 428 um  MUX2 and ``buf_8``, about 2.4 ns
 ``integral_replace_off``
-``output_start`` (south copy)          835 um           0.1 ns more on that net's buffer; the
+``output_start`` (south copy)          790 um more      0.16 ns more on that net's buffer; the
                                                         egress paths from it have several ns
-configuration bits                     under 630 um     under 1 ns
+configuration bits                     under 630 um     under 1.5 ns
 =====================================  ===============  ======================================
 
 Hold at the fast corner needs attention only on the scan links, where the new
@@ -1297,23 +1301,59 @@ from each flop's Q to its own D, which are as short as the base's own enable
 multiplexers. No delay cell is planned; the spare ``dlygate4sd3_1`` of the
 cluster is the repair if sign-off shows a hold miss.
 
+Targets of the change
+^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.4 sets these targets, beside the specification's, which all stay met. The measured
+figures are in the README and the record of run r23.
+
+================================================  ======================  ==========================
+Figure                                            Release 1.3 (r20, r21)  Target
+================================================  ======================  ==========================
+cells added, removed, resized or moved against    0 (r21)                 0
+release 1.3 (sign-off ``frozen``)
+GDS layers other than metal and via, against a    \-                      identical
+build of release 1.3
+layers changed                                    \-                      listed with their areas
+the change's sign-off (``frozen`` against         PASS (r21, function     SIGNOFF PASS
+release 1.3, ``equiv`` against the resynthesized  kept)
+RTL, ``rtl`` against the changed RTL)
+bench on the RTL, the resynthesized netlist and   \-                      all pass, latency 33,800
+the change's netlist
+scan flops on chains, the new ones among them     4,665 of 4,666 (r21)    all
+setup and hold at every corner and mode           +0.693 / +0.054 ns      met, with the new paths'
+                                                                          worst slack reported
+mean insertion and skew at slow, hold cells,      2.147 / 0.318 ns, 23,   at most 2.5 / 0.45 ns,
+clock network power, total power, wire            5.394 mW, 48.74 mW,     200, 6.0 mW, 49.4 mW,
+                                                  1.8490 m                1.8615 m
+coverage, mutants                                 99.9 / 99.3%, 26 of     at least 90%, the bars
+                                                  30, 17 of 20
+the change stage's run time, to GDS and views     500 s (r21)             recorded
+================================================  ======================  ==========================
+
 Findings on the spares
 ^^^^^^^^^^^^^^^^^^^^^^
 
 Every new register found a spare flop within 75 um of a leaf of its own gated
-clock with a free slot. Three findings are for the next base spin. First, the
-tie rules leave no spare input for a constant, so a change that needs a 0 or
-1 must make it from logic. Second, three of the nets that the change touches
-were already at the fanout limit, which costs a ``buf_8`` each; a cluster with
-two buffers, or a repair that stops at seven loads on register outputs, would
-leave room. The clusters near the configuration unit and the status bank (c51,
-c59) are each used for three or four cells, so the likely-change clusters
-there should hold a second MUX2. Third, the router found no access point for
-two pins of the changed nets on the routed database (DRT-1231, the c67 MUX2's
-``A1`` and ``reply_data[11]``'s ``SCD``), because the wires of their neighbours
-stayed in place. The change stage now removes the wires of the nets around such
-a cell and routes again, and c72 took the place of c67. Spare sites with a
-free routing track over each input pin would avoid the repair.
+clock with a free slot, and no spare proved unusable for its function. Four
+findings are for the next base spin.
+
+* The tie rules leave no spare input for a constant, so a change that needs a 0
+  or 1 must make it from logic.
+* Two of the nets that the change touches were at the fanout limit and one at
+  seven loads, which cost a ``buf_8`` each, and the long net north cost two
+  more for its antenna ratio. A cluster with two buffers, or a repair that stops
+  at seven loads on register outputs, would leave room.
+* The clusters near the configuration unit and the status bank (c51, c59) gave
+  three and four cells, and after the change 317 registers lie farther than
+  150 um from a free spare flop (the farthest 258.1 um). The likely-change
+  clusters there should hold a second flop and a second MUX2.
+* The spares' outputs were open in the base, so its routes ran over their
+  access points, and a change that reroutes only its own nets meets the kept
+  wires there (run r22). Spare sites with a free track over every pin, or a
+  routing blockage over the clusters' pins in the base, would let a change route
+  only its nets; this change routed the whole block again and lost the base's
+  antenna-clean wires on three far nets.
 
 Figures and their sources
 -------------------------

@@ -34,6 +34,8 @@ r19   5           sign-off, part     +0.736      0        +0.054      0         
 r19b  5           sign-off, part     +0.693      0        +0.054      0         -      26,532      505,930
 r20   5           sign-off, release  +0.693      0        +0.054      0         0      26,532      505,929
 r21   5           metal-only change  +0.693      0        +0.054      0         0      26,532      505,929
+r22   5           change, trials     +0.822      0        +0.067      0         -      26,532      505,929
+r23   5           sign-off, change   +0.825      0        +0.067      0         0      26,532      505,929
 ====  ==========  =================  ==========  =======  ==========  ========  =====  ==========  ===========
 
 Rows r4, r5 and r7 on give sign-off's extracted figures (WNS and hold are the worst
@@ -67,6 +69,7 @@ r18   4.4%         +8.37%, +19.10%, 180              -0.207      -0.159      -0.
 r19   -            -                                 -0.536      -0.376      -0.370
 r19b  -            -                                 -0.200      -0.223      -0.413
 r20   4.7%         +9.30%, +22.29%, 179              -0.200      -0.223      -0.413
+r23   4.7%         +9.67%, +23.71%, 197              -0.332      -0.355      -0.545
 ====  ===========  ================================  ==========  ==========  ============
 
 Row r12 gives the global-route stage of r12d and its routed database before the ECO,
@@ -80,7 +83,11 @@ WNS (records of r16 and of r17 and r18). Row r16 gives r16d, routed and signed
 off in part (no DRC or LVS). From r19 on, the block carries spare cells (record
 of r19), and rows r19 and r19b were signed off for timing, power and routing
 only. Row r21 is the metal-only change on r20's layout, signed off with its own
-configuration (record of r20 and r21).
+configuration (record of r20 and r21). Row r22 gives the trials of the
+replacement-off change on r20's layout, and r23 its release run, the base built
+anew and the change signed off with ``signoff/replace_off.toml`` (records of r22
+and r23); the correlation and stage margins of r23 compare the base's stage
+estimates with the change's extraction and sign-off.
 
 The r4 margins were measured against the check's own extraction, not sign-off's
 report. The records of r6 (``r6_rc_correlation.rst``) and of r8 and r9 give the

@@ -1,20 +1,4 @@
 name,figure,value
-sk_flagger,bench_cycles,135700
-sk_flagger,bench_latency_cycles,33800
-sk_flagger,bench_samples_per_cycle,1
-sk_flagger,cell_area_um2,505929
-sk_flagger,core_area_um2,3.44179e+06
-sk_flagger,die_area_um2,3.58461e+06
-sk_flagger,excepted_endpoints,8542
-sk_flagger,exceptions,6
-sk_flagger,hold_slack_ns,0.054152
-sk_flagger,max_delays_ns,29.1948
-sk_flagger,period_ns,8.658
-sk_flagger,power_mw,48.7417
-sk_flagger,setup_slack_ns,0.692926
-sk_flagger,synth_cells,21501
-sk_flagger,timed_endpoints,28154
-sk_flagger,wire_length_um,1.84901e+06
 metal_change,bench_cycles,135700
 metal_change,bench_latency_cycles,33800
 metal_change,bench_samples_per_cycle,1
@@ -31,3 +15,35 @@ metal_change,setup_slack_ns,0.692926
 metal_change,synth_cells,21501
 metal_change,timed_endpoints,28158
 metal_change,wire_length_um,1.84938e+06
+replace_off,bench_cycles,135700
+replace_off,bench_latency_cycles,33800
+replace_off,bench_samples_per_cycle,1
+replace_off,cell_area_um2,505929
+replace_off,core_area_um2,3.44179e+06
+replace_off,die_area_um2,3.58461e+06
+replace_off,excepted_endpoints,8554
+replace_off,exceptions,6
+replace_off,hold_slack_ns,0.066452
+replace_off,max_delays_ns,29.1948
+replace_off,period_ns,8.658
+replace_off,power_mw,48.7528
+replace_off,setup_slack_ns,0.824666
+replace_off,synth_cells,21497
+replace_off,timed_endpoints,28190
+replace_off,wire_length_um,1.85694e+06
+sk_flagger,bench_cycles,135700
+sk_flagger,bench_latency_cycles,33800
+sk_flagger,bench_samples_per_cycle,1
+sk_flagger,cell_area_um2,505929
+sk_flagger,core_area_um2,3.44179e+06
+sk_flagger,die_area_um2,3.58461e+06
+sk_flagger,excepted_endpoints,8542
+sk_flagger,exceptions,6
+sk_flagger,hold_slack_ns,0.054152
+sk_flagger,max_delays_ns,29.1948
+sk_flagger,period_ns,8.658
+sk_flagger,power_mw,48.7417
+sk_flagger,setup_slack_ns,0.692926
+sk_flagger,synth_cells,21501
+sk_flagger,timed_endpoints,28154
+sk_flagger,wire_length_um,1.84901e+06

@@ -1,35 +1,35 @@
 # Gelada-SKF: spectral kurtosis RFI flagger
 
-`sk_flagger` is the RFI flagger of the pulsar and transient search back-end, between the channelizer (west) and the dedispersion engine (east). It takes one complex 8+8-bit sample per cycle in 528-slot frames, integrates the power of each of 512 channels over four frames, and tests spectral kurtosis over 16-frame blocks at five scales (1x1, 1x4, 2x2, 4x4 and 4x16 blocks by channels). Integrals covered by a flagged group are replaced by the channel's last clean mean, and every integral leaves exactly 64 frames plus 8 cycles after its last sample. The block is built flat on IHP SG13G2 at 115.5 MHz with ten SRAM macros.
+`sk_flagger` is the RFI flagger of the pulsar and transient search back-end, between the channelizer (west) and the dedispersion engine (east). It takes one complex 8+8-bit sample per cycle in 528-slot frames, integrates the power of each of 512 channels over four frames, and tests spectral kurtosis over 16-frame blocks at five scales (1x1, 1x4, 2x2, 4x4 and 4x16 blocks by channels). Integrals covered by a flagged group are replaced by the channel's last clean mean, unless the replacement-off bit is set, and every integral leaves exactly 64 frames plus 8 cycles after its last sample. The block is built flat on IHP SG13G2 at 115.5 MHz with ten SRAM macros.
 
-![Routed layout, run r20](doc/images/routed_small.png)
+![Routed layout, run r23](doc/images/routed_small.png)
 
-Release 1.3 is commit `1f3d251`, built and checked by run r20 (`make signoff RECORD=1` from a clean checkout). It adds 684 spare cells in 76 clusters to the base layers of release 1.2, and a scripted route for a change made on metal alone, rehearsed once on r20's layout (run r21). **The sign-off command passes on it** (`SIGNOFF PASS sk_flagger: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`), and every own check but one passed in the run. **The design is not signed off**, because one target of the specification that the project's own checks measure is still missed: the flow's estimated path delay correlates with extraction only to +9.30% on average (limit 5%). It is listed with its figures, cause and the attempts made in `signoff/pending`. The RTL is frozen (see below).
+Release 1.4 is commit `360e998`, built and checked by run r23 (`make signoff RECORD=1` from a clean checkout). It adds the replacement-off bit (`CONTROL[10]`), with which a flagged integral leaves as computed and keeps its flag, to release 1.3 by a metal-only change: release 1.3's base layers, built from `rtl/` (release 1.3's RTL), with 26 of its spare cells rewired, so that only the metal and via masks are made again. **The sign-off command leaves it open on one check** (`SIGNOFF OPEN replace_off (not signed off): 29 passed; open: antenna`): three nets far from the change break the antenna ratio after the change's whole-block route, and a metal-only change can add no diode. **Release 1.4 is therefore not signed off.** The project's own checks pass but for the path-delay correlation, open since release 1.0, and the global-route stage margin (-0.545 ns against a window of 0.433 ns), since the change's route gave sign-off 0.132 ns more setup slack than the unchanged stages of release 1.3 estimate. The RTL in `rtl/` is frozen at release 1.3, and the change to it is the patch `eco/replace_off/rtl.patch` (see Release 1.4).
 
 ## Targets and results
 
-All figures are from run r20 at commit `1f3d251` unless the row names another run; the records are in `runs/`.
+All figures are from run r23, release 1.4 at commit `360e998`, unless the row names another run; the records are in `runs/`. Placement, the clock tree and the stage estimates are release 1.3's base, which r23 built again identically to r20.
 
 | Target (specification) | Measured | Status |
 | --- | --- | --- |
-| Core clock 8.658 ns at slow with 5% OCV and 0.26 ns setup uncertainty, both modes | setup slack +0.693 ns (func, slow, extracted) | met |
-| Hold at slow, typical and fast, 0.05 ns uncertainty | worst +0.054 ns over all corners and both modes; no delay cell on a macro DIN or BM pin | met |
+| Core clock 8.658 ns at slow with 5% OCV and 0.26 ns setup uncertainty, both modes | setup slack +0.825 ns (func, slow, extracted) | met |
+| Hold at slow, typical and fast, 0.05 ns uncertainty | worst +0.067 ns over all corners and both modes; no delay cell on a macro DIN or BM pin | met |
 | Slew, capacitance and fanout | electrical check 19 of 19 | met |
 | One input slot per cycle | `bench_samples_per_cycle` 1.0 | met |
-| Latency 33,792 to 33,804 cycles | 33,800 for every integral, on RTL and both netlists | met |
-| About 31,000 instances, corrected to 21,511 at the freeze (ceiling 43,000) | 21,501 at synthesis, 26,532 after the tree, repair and ECO, 684 spares and their 228 tie cells among them | met |
+| Latency 33,792 to 33,804 cycles | 33,800 for every integral, on the changed RTL and both netlists | met |
+| About 31,000 instances, corrected to 21,511 at the freeze (ceiling 43,000) | 21,497 at synthesis of the changed RTL (21,501 of release 1.3's), 26,532 after the tree, repair and ECO, 684 spares (26 used) and their 228 tie cells among them | met |
 | Outline 1.6:1 | die 2394.72 x 1496.88 um (3.5846 mm2, 1.600:1) | met |
-| Utilization 53% (the project's check: within 2.5 points) | 54.51% placed, 55.07% final | met |
+| Utilization 53% (the project's check: within 2.5 points) | 54.51% placed, 55.07% final (r20; the change adds no cell) | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | routing check passes; no TopMetal2 shape in the GDS | met |
-| Static IR drop 3% per rail | 0.23% (2.73 mV) on VDD and 0.11% (1.35 mV) on VSS at 48.7 mW on the workload | met |
-| DRC and LVS with the kit's decks | clean (density not checked; SRAM macros are black boxes) | met |
-| Macro clock ahead of the registers (R8): at least 0.8 ns at slow, 0.35 ns at fast, at most 1.2 ns at slow | 1.104 to 1.173 ns at slow, 0.446 to 0.487 ns at fast (tree stage) | met |
-| Signals across the middle macro row only in its two channels, about 80 of them (the plan) | 148 functional crossings and 16 scan links, all in the channels, worst detour 32.7 um (the project's check allows 160) | met |
-| Per-layer wire capacitance within 8% of OpenRCX | Metal2 +4.7%, Metal3 +3.0%, Metal4 +3.6%, Metal5 -4.5% | met |
-| Estimated delay of 200 worst paths within 5% of extracted | mean +9.30%, worst +22.29%, 179 paths over 5% (global-route estimate) | **open** |
-| Stage margins (never more optimistic than sign-off, at most 5% of the period pessimistic) | placement -0.200, clock tree -0.223, global route -0.413 ns against sign-off's +0.693 ns | met |
-| Coverage 90% of lines and branches | 99.9% of lines, 99.3% of branches | met |
-| Mutants 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20) | met |
+| Static IR drop 3% per rail | 0.23% (2.72 mV) on VDD at 48.8 mW on the workload | met |
+| DRC and LVS with the kit's decks | clean (density not checked; SRAM macros are black boxes); antenna: 3 nets over the ratio | **open** |
+| Macro clock ahead of the registers (R8): at least 0.8 ns at slow, 0.35 ns at fast, at most 1.2 ns at slow | 1.104 to 1.173 ns at slow, 0.446 to 0.487 ns at fast (tree stage, r20) | met |
+| Signals across the middle macro row only in its two channels, about 80 of them (the plan) | 150 functional crossings and 16 scan links, all in the channels, worst detour 32.7 um (the project's check allows 160) | met |
+| Per-layer wire capacitance within 8% of OpenRCX | Metal2 +4.6%, Metal3 +2.8%, Metal4 +3.7%, Metal5 -4.7% | met |
+| Estimated delay of 200 worst paths within 5% of extracted | mean +9.67%, worst +23.71%, 197 paths over 5% (global-route estimate of the base against the change's extraction) | **open** |
+| Stage margins (never more optimistic than sign-off, at most 5% of the period pessimistic) | placement -0.332, clock tree -0.355, global route -0.545 ns against sign-off's +0.825 ns (r20: -0.200, -0.223, -0.413 against +0.693 ns) | **open** |
+| Coverage 90% of lines and branches | 99.9% of lines, 99.3% of branches (changed RTL) | met |
+| Mutants 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20) (changed RTL) | met |
 | Equivalence, RTL against netlist, structure, crossings, gate simulation | pass | met |
 
 Release 1.3 has targets of its own for the spare cells, against release 1.2 (run r18); `make check-spares` measures the first three:
@@ -49,6 +49,50 @@ Release 1.3 has targets of its own for the spare cells, against release 1.2 (run
 | Rehearsal of a metal-only change: the whole sign-off with `[frozen]` keeping the base layers | none | SIGNOFF PASS (30 passed); no cell added, removed, resized or moved, 82 nets rerouted | met |
 
 The figures of r20 are in `runs/signoff.csv` and `runs/stage_margins.csv`.
+
+## Release 1.4
+
+Release 1.4 is commit `360e998`, run r23 (`runs/r23_release.rst`). It adds the replacement-off bit, `CONTROL[10]` (`replace_off`), which lets a flagged integral leave as computed with its flag set, and status word 527 bit 7 (*Interface of the spectral kurtosis RFI flagger*, section Replacement and the last clean mean). The bit is made on release 1.3's base layers by a metal-only change with 26 spare cells, so only metal and via masks are made again. `rtl/` stays release 1.3's, and `make flow` rebuilds release 1.3's base from it; the change to the RTL is `eco/replace_off/rtl.patch`, applied to a copy in `build/eco/replace_off/rtl`, and the change to the layout is `eco/replace_off/layout.patch` (*Metal-only change*, section The replacement-off change).
+
+Run r23 (`make signoff RECORD=1` from a clean clone of `360e998`, empty build, 8 threads) built the base in about 50 minutes, identical to r20 on all 34 GDS layers, and the change in 1,775 s. Its sign-off gave `SIGNOFF OPEN replace_off (not signed off): 29 passed; open: antenna; not applicable: rebuilt, levels, faults, record`: `frozen` (no cell added, removed, resized or moved), `equiv` against the resynthesized changed RTL, `rtl`, the bench on the changed RTL and both netlists, gate simulation, coverage, mutants, timing, DRC and LVS all pass. The antenna check fails on three nets far from the change, listed in `signoff/pending` with the attempts made (record `runs/r22_replace_off_trials.rst`). Since the sign-off command did not pass, `--release` was not run. The project's own checks on the change pass but for the path-delay correlation (+9.67% mean, worst +23.71%) and the stage margins, where release 1.3's global-route estimate now stands 0.545 ns below the change's sign-off WNS (window 0.433 ns); both are listed in `signoff/pending`. The release was built from commit `360e998`; the commits after it add only documents, records and a picture script.
+
+| Target (release 1.4) | r20 / r21 | r23 | Status |
+| --- | --- | --- | --- |
+| cells added, removed, resized or moved against release 1.3 (sign-off `frozen`) | 0 (r21) | 0 added, 0 removed, 0 resized, 0 moved; 7,531 nets with other wires | met |
+| GDS layers other than metal and via, against a build of release 1.3 (`make check-base-layers`) | - | identical on all 25 such layers, against r23's base and against r20 | met |
+| layers changed, the masks to make again (`changed_layers.csv`) | - | Metal1 20.4, Via1 158.3, Metal2 22,435.1, Via2 1,202.3, Metal3 44,738.8, Via3 143.9, Metal4 10,819.8, Via4 69.0, Metal5 7,007.6 um2 | listed |
+| the change's sign-off: `frozen`, `equiv` against the resynthesized changed RTL, `rtl` against the changed RTL | PASS (r21, function kept) | frozen, equiv and rtl pass; `SIGNOFF OPEN`, 29 passed, antenna open on 3 far nets | **open** |
+| bench: existing and new cases on the RTL, the resynthesized netlist and the change's netlist | - | 11 of 11 runs (14 items) on the RTL, gate simulation 22 of 22; latency 33,800 for every integral | met |
+| scan flops on chains, the new ones among them | 4,665 of 4,666 (r21) | 4,671 of 4,671, chains of 583 to 585 flops (`make check-scan-shift`) | met |
+| setup and hold at every corner and mode, with the new paths' worst slack | +0.693 / +0.054 ns | +0.825 / +0.067 ns; through the patch's nets +1.214 ns setup at slow, +0.224 ns hold at fast (`make eco-paths`) | met |
+| mean insertion and skew at slow | 2.147 / 0.318 ns | 2.147 / 0.318 ns | met |
+| hold cells | 23 | 23 | met |
+| clock network power | 5.394 mW | 5.397 mW | met |
+| total power | 48.74 mW | 48.75 mW | met |
+| wire | 1.8490 m | 1.8569 m | met |
+| coverage; mutants | 99.9 / 99.3%; 26 of 30, 17 of 20 | 99.9 / 99.3%; 26 of 30, 17 of 20 (changed RTL) | met |
+| the change stage's run time, to GDS and views | 500 s (r21) | 1,775 s (29.6 min), of which 1,494 s in the script: the whole route and the antenna rounds | recorded |
+
+What each target builds:
+
+| Target | Builds |
+| --- | --- |
+| `make flow` | release 1.3's base from `rtl/`, to GDS and views in `build/handoff/` |
+| `make eco-rtl`, `make eco-synth` | the changed RTL in `build/eco/replace_off/rtl` and its netlist, the reference of the change |
+| `make eco-change` | the base if needed, then the change on its final database: GDS and views in `build/replace_off/handoff/`, with `spares.csv` and `changed_layers.csv` (the masks to make again) |
+| `make eco-signoff`, `make eco-checks` | the change's sign-off (`signoff/replace_off.toml`) and the project's own checks on it |
+| `make signoff` | all of the above from a clean checkout; `RECORD=1` records the change's run |
+| `make signoff-base` | release 1.3's sign-off and own checks on the base |
+| `make eco-bench` | the change's bench, coverage and mutants on the changed RTL (part of `make test`) |
+
+`make flow` of the changed RTL from scratch, which would be the next base spin, is not part of this release and has no target.
+
+Known limits of release 1.4:
+
+* Three nets far from the change break the antenna ratio, so the sign-off is open on its antenna check (`signoff/pending`, record `runs/r22_replace_off_trials.rst`): `scan_out_1_south_net` (372.9 on Metal2 against 200), `net13255` (207.7) and `net15786` (263.1, the enable of a statistics clock gate copy). The change routes the whole block again, because routing only the changed nets on the release 1.3 database left thousands of faults at the used clusters, and the router joins these nets' long runs to their drivers through a jog on the layer above, which the base's wires did not. A metal-only change can add no diode, and rerouting them with other seeds, with their neighbours and within their guides' layers left these three.
+* Every used cluster loses its free spare flop: after the change, 317 registers lie farther than 150 um from a free spare flop (the farthest 258.1 um). The next base spin should place a second flop in the clusters near the configuration unit and the status bank, where the change took four of the six.
+* The mutation check's proof of mutant 32 (mutant 31 of release 1.3's draw, `out_flag` never reset) needs most of its fixed CPU limit, so sign-off must run on an otherwise idle machine.
+* The known limits of release 1.3 below still hold, but for the scan chains: every used spare flop is linked into a chain.
 
 ## Release 1.3
 
@@ -128,22 +172,29 @@ The RTL is frozen at NUM_SCALES 5, with the cell area of run r4: 547,343 um2 of 
 | `scripts/` | the project's own checks, the clock-tree triage and the power-by-group scripts |
 | `signoff/` | the sign-off configuration, the locked limits, the open items |
 | `doc/` | interface specification, design plan, review table, integration notes |
+| `eco/` | the replacement-off change: the RTL patch, the layout patch on release 1.3's database, its design file and make targets |
 | `runs/` | the runs table and a record of each run that decided something |
 
 ## Tools
 
-The project needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS signs the design off), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with its built-in slang front end, OpenROAD, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and Python 3 with NumPy and pytest. `.ci/run` installs what is missing from Debian and PyPI.
+The project needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS signs the design off), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with its built-in slang front end, OpenROAD, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, GNU patch, and Python 3 with NumPy and pytest. `.ci/run` installs what is missing from Debian and PyPI.
 
 ## Commands
 
 | Command | What it does |
 | --- | --- |
-| `make test` | the test command of CI: model self-checks, bench cases, `signoff run --only lock,design,bench,coverage,mutants`, the bench at NUM_SCALES 3 and 4, the flow through detailed placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make test` | the test command of CI: model self-checks, bench cases, `signoff run --only lock,design,bench,coverage,mutants` on release 1.3's RTL and on the changed RTL, the bench at NUM_SCALES 3 and 4, the flow through detailed placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make cases` | bench vectors from the model |
 | `make scales` | the bench at three and four scales |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` | flow stages, each saving its database in `build/flow/` and rerun only when its inputs' content changes; `eco` repairs capacitance, setup and hold on the routed database with extracted wires |
 | `make flow` | every stage and the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode) in `build/handoff/` |
-| `make signoff` | the flow, the bench cases, `signoff run` on the routed database, and every own check (`check-*` in `scripts/checks.mk`); `RECORD=1` records the run in `runs/` |
+| `make signoff` | release 1.4: the base (`make flow`), the changed RTL's netlist (`make eco-synth`), the change on the base's final database (`make eco-change`), its sign-off with `signoff/replace_off.toml` and every own check on it (`make eco-checks`); `RECORD=1` records the run in `runs/` |
+| `make signoff-base` | release 1.3's sign-off and own checks on the base alone |
+| `make eco-rtl`, `make eco-synth` | the changed RTL in `build/eco/replace_off/rtl` and its netlist, the reference of the change |
+| `make eco-change` | the change on the base's final database; GDS and views in `build/replace_off/handoff/` with `spares.csv` and `changed_layers.csv` (the masks to make again) |
+| `make eco-signoff`, `make eco-checks`, `make eco-paths` | the change's sign-off, the own checks on the change, and the worst slack through each net of the patch |
+| `make eco-bench` | the change's bench, coverage and mutants on the changed RTL (part of `make test`) |
+| `make check-base-layers CHANGED_GDS=...` | every GDS layer other than metal and via against the base's, and the metal and via layers changed with their areas |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-spares` | reports the spare cells of the final database by kind and cluster, their share, every register's distance to a free spare flop, the ties of every spare input, and that no spare is on a chain or a clock net or left movable |
 | `make metal-change PATCH=...`, `make signoff-metal-change` | a metal-only change on the final database with spare cells, and its sign-off with `[frozen]` (see Metal-only changes) |
