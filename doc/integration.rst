@@ -24,6 +24,14 @@ arrivals are the change's, and ``make eco-change`` writes them into
 where 26 spares are used, and ``changed_layers.csv``, the nine metal and via layers that the
 change alters with the area of the change on each, which are the masks to make again.
 
+The change uses 26 spares of clusters c13, c20, c29, c38, c51, c59, c64 and c72 (six flops,
+seven MUX2, three inverters, three NOR2, one AOI21 and six ``buf_8``), marked ``used`` in
+``spares.csv``; the other 658 stay free for a later change. The whole block was routed again,
+so every metal and via mask is made again, with these areas of difference against release
+1.3: Metal1 20 um2, Via1 158 um2, Metal2 22,435 um2, Via2 1,202 um2, Metal3 44,739 um2, Via3
+144 um2, Metal4 10,820 um2, Via4 69 um2 and Metal5 7,008 um2. TopMetal1 and every layer below
+Metal1 are release 1.3's.
+
 =============================================  ==================  ==================
 Figure (sign-off)                              Release 1.3 (r20)   Release 1.4 (r23)
 =============================================  ==================  ==================

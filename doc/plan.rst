@@ -1243,9 +1243,11 @@ c20            MUX2, ``buf_8``              bit of the span by parity,    \-
                                             driven down the east channel
 c13            flop, MUX2, inverter, NOR2,  ``integral_replace_off``,     leaf 333, after
                ``buf_8``                    driver of its long net north  ``integral_shift[0]``
-c29            inverter, NOR2               replacement select            \-
+c29            inverter, NOR2, ``buf_8``    replacement select, end of    \-
+                                            the long net north
 c59            flop, MUX2, AOI21,           ``status[7]``, CONTROL bit    leaf 299, after
-               inverter                     10 read term                  ``status[43]``
+               inverter, ``buf_8``          10 read term, end of the      ``status[43]``
+                                            long net north
 =============  ===========================  ============================  ==============================
 
 Two nets of the base were at the fanout limit of 8 where the change needs a
@@ -1345,7 +1347,7 @@ findings are for the next base spin.
   more for its antenna ratio. A cluster with two buffers, or a repair that stops
   at seven loads on register outputs, would leave room.
 * The clusters near the configuration unit and the status bank (c51, c59) gave
-  three and four cells, and after the change 317 registers lie farther than
+  three and five cells, and after the change 317 registers lie farther than
   150 um from a free spare flop (the farthest 258.1 um). The likely-change
   clusters there should hold a second flop and a second MUX2.
 * The spares' outputs were open in the base, so its routes ran over their

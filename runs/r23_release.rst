@@ -1,5 +1,5 @@
 r23: release 1.4, the replacement-off change on release 1.3's base
-=================================================================
+==================================================================
 
 Run r23 is ``make signoff RECORD=1`` from a fresh clone of main at commit 360e998 with an
 empty build folder, at 8 threads. It built release 1.3's base from ``rtl/``, synthesized the
@@ -31,7 +31,7 @@ Change
    [WARNING FLW-0984] antenna: routing scan_out_1_south_net again up to Metal2, with 43 nets around their cells
    [WARNING FLW-0984] antenna: routing _13666_ net13255 again up to Metal3, with 93 nets around their cells
    [WARNING FLW-0984] antenna: routing net15355 net15786 again up to Metal4, with 203 nets around their cells
-[WARNING FLW-0988] antenna round 1: routing scan_out_1_south_net channel_72 net13255 net15355 net15786 again with seed 2, with 282 nets around thei
+   [WARNING FLW-0988] antenna round 1: routing scan_out_1_south_net channel_72 net13255 net15355 net15786 again with seed 2, with 282 nets around their drivers and gates
    [WARNING FLW-0988] antenna round 2: routing scan_out_1_south_net net13255 net15786 again with seed 3, with 154 nets around their drivers and gates
    antenna violations 3
    routing violations 0

@@ -90,7 +90,7 @@ What each target builds:
 Known limits of release 1.4:
 
 * Three nets far from the change break the antenna ratio, so the sign-off is open on its antenna check (`signoff/pending`, record `runs/r22_replace_off_trials.rst`): `scan_out_1_south_net` (372.9 on Metal2 against 200), `net13255` (207.7) and `net15786` (263.1, the enable of a statistics clock gate copy). The change routes the whole block again, because routing only the changed nets on the release 1.3 database left thousands of faults at the used clusters, and the router joins these nets' long runs to their drivers through a jog on the layer above, which the base's wires did not. A metal-only change can add no diode, and rerouting them with other seeds, with their neighbours and within their guides' layers left these three.
-* Every used cluster loses its free spare flop: after the change, 317 registers lie farther than 150 um from a free spare flop (the farthest 258.1 um). The next base spin should place a second flop in the clusters near the configuration unit and the status bank, where the change took four of the six.
+* Every used cluster loses its free spare flop: after the change, 317 registers lie farther than 150 um from a free spare flop (the farthest 258.1 um). The next base spin should place a second flop in the clusters near the configuration unit and the status bank, where the change took five of its six flops.
 * The mutation check's proof of mutant 32 (mutant 31 of release 1.3's draw, `out_flag` never reset) needs most of its fixed CPU limit, so sign-off must run on an otherwise idle machine.
 * The known limits of release 1.3 below still hold, but for the scan chains: every used spare flop is linked into a chain.
 
