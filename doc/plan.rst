@@ -1333,6 +1333,20 @@ coverage, mutants                                 99.9 / 99.3%, 26 of     at lea
 the change stage's run time, to GDS and views     500 s (r21)             recorded
 ================================================  ======================  ==========================
 
+Run r23 met every target above but the sign-off's verdict, which is ``SIGNOFF OPEN``: the
+antenna check fails on three nets far from the change (best figure: three nets, the worst at a
+ratio of 372.9 against 200). What limits it is the route, not the logic. Three attempts are
+recorded in run r22: routing only the changed nets, which left thousands of faults at the used
+clusters because the base's wires covered the spares' output pins; routing those nets with
+their neighbours within 1 um and 50 um, which was worse; and routing the whole block again,
+which is clean but draws a few far nets over the antenna ratio, with rounds per net (other
+seeds, neighbours, layers up to the net's guides) that left three of six. A diode, which would
+mend them, cannot be added on metal alone. Two of the specification's targets that the
+project's own checks measure are open as well: the path-delay correlation (+9.67% mean) and
+the global-route stage margin, 0.545 ns below sign-off against 0.433 ns allowed, because the
+change's route gave sign-off 0.132 ns more setup slack while the stages stay release 1.3's;
+a metal-only change cannot run them again.
+
 Findings on the spares
 ^^^^^^^^^^^^^^^^^^^^^^
 
