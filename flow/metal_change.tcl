@@ -483,11 +483,15 @@ route_with_access_repair $route_options
 # Antennas after the detailed route
 # The router also rips up and redraws neighbours of the changed nets, and one of those can
 # come back over the antenna ratio (net14201 of the release 1.2 database, 239.9 on Metal3
-# against 200). Such a net is routed again with the nets around its cells, no higher than its
-# guides' top layer, and then, if a fault is left, with the nets around its driver and gates
-# and another seed of the router's search order, up to twice. Alone and with the same seed it
-# drew the same wires again, and so did a whole route with another seed (r22). A fault that is
-# left is reported and does not stop the stage: sign-off's antenna check judges it.
+# against 200), and the whole route draws some nets over it that the base's wires were not.
+# A metal-only change can add no diode, so each faulty net is first routed again alone with
+# its long runs on the faulty layer lifted two layers up (lift round, below). A net that that
+# leaves faulty is routed again with the nets around its cells, no higher than its guides' top
+# layer, and then with the nets around its driver and gates and another seed of the router's
+# search order, up to twice, each followed by a lift round. Alone, from its own guides and
+# with the same seed, a net drew the same wires again, and so did a whole route with another
+# seed (r22). A fault that is left is reported and does not stop the stage: sign-off's
+# antenna check judges it.
 set antenna_report $::env(REPORTS_DIR)/${step_name}_antennas.log
 
 proc options_with_seed {options seed} {
@@ -529,8 +533,135 @@ proc top_guide_layer {net} {
   return $top
 }
 
-proc repair_antennas_by_route {route_options first_seed} {
+# Faulty layers of each net in the antenna report
+proc antenna_fault_layers {} {
+  set channel [open $::antenna_report]
+  set report [read $channel]
+  close $channel
+  set faults {}
+  set net_name ""
+  set layer_name ""
+  foreach line [split $report "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} continue
+    if {[regexp {^\s*Layer: (\S+)} $line -> layer_name]} continue
+    if {[string match "*(VIOLATED)*" $line]} {
+      if {$net_name eq "" || $layer_name eq ""} {
+        utl::error FLW 982 "antenna report: a violation without its net or layer"
+      }
+      dict set faults $net_name $layer_name 1
+    }
+  }
+  return $faults
+}
+
+proc routing_layer_at {level} {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] == $level} {
+      return $layer
+    }
+  }
+  return ""
+}
+
+proc add_guide {net layer via_layer x0 y0 x1 y1 term jumper} {
+  set box [odb::Rect]
+  $box init $x0 $y0 $x1 $y1
+  set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+  if {$term} {
+    $guide setIsConnectedToTerm 1
+  }
+  if {$jumper} {
+    $guide setIsJumper 1
+  }
+}
+
+# Lifting a run
+# A guide run of more than three routing cells on a faulty layer moves two layers up, to the
+# next layer of the same direction, with the run's layer and the one between kept in its two
+# end cells for the vias. The gates then see only short stubs on the faulty layer, and the
+# run joins the driver's via stack on its own layer. Runs whose lift would pass the top routing
+# layer stay. Returns the number of runs lifted.
+proc lift_guide_runs {net fault_layers} {
+  set top_level [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide isConnectedToTerm] [$guide isJumper] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  # Every guide is at least one routing cell wide
+  set gcell ""
+  foreach guide $guides {
+    lassign $guide layer via_layer term jumper x0 y0 x1 y1
+    set side [expr {min($x1 - $x0, $y1 - $y0)}]
+    if {$gcell eq "" || $side < $gcell} {
+      set gcell $side
+    }
+  }
+  set lifted 0
+  set new_guides {}
+  foreach guide $guides {
+    lassign $guide layer via_layer term jumper x0 y0 x1 y1
+    set level [$layer getRoutingLevel]
+    if {[$layer getName] in $fault_layers && $layer eq $via_layer && !$term && $level + 2 <= $top_level
+        && max($x1 - $x0, $y1 - $y0) > 3 * $gcell} {
+      set middle [routing_layer_at [expr {$level + 1}]]
+      set upper [routing_layer_at [expr {$level + 2}]]
+      lappend new_guides [list $upper $upper 0 $jumper $x0 $y0 $x1 $y1]
+      if {[$layer getDirection] eq "VERTICAL"} {
+        set ends [list [list $x0 $y0 $x1 [expr {$y0 + $gcell}]] [list $x0 [expr {$y1 - $gcell}] $x1 $y1]]
+      } else {
+        set ends [list [list $x0 $y0 [expr {$x0 + $gcell}] $y1] [list [expr {$x1 - $gcell}] $y0 $x1 $y1]]
+      }
+      foreach end $ends {
+        lappend new_guides [concat [list $layer $middle 0 0] $end] [concat [list $middle $upper 0 0] $end]
+      }
+      incr lifted
+    } else {
+      lappend new_guides $guide
+    }
+  }
+  if {$lifted} {
+    $net clearGuides
+    foreach guide $new_guides {
+      lassign $guide layer via_layer term jumper x0 y0 x1 y1
+      add_guide $net $layer $via_layer $x0 $y0 $x1 $y1 $term $jumper
+    }
+  }
+  return $lifted
+}
+
+# Lift round: every faulty net with a run to lift is routed again alone, from its lifted
+# guides. On r23's database this cleared all three nets left by the rounds below
+# (scan_out_1_south_net, net13255 and net15786, each over the ratio on a long Metal2 run that
+# met its driver only through a jog above), with no routing violation. Returns the faults left.
+proc lift_round {route_options} {
   set violations [check_antennas -report_file $::antenna_report]
+  if {!$violations} {
+    return 0
+  }
+  set rerouted {}
+  dict for {net_name layers} [antenna_fault_layers] {
+    set net [$::block findNet $net_name]
+    set lifted [lift_guide_runs $net [dict keys $layers]]
+    if {$lifted} {
+      lappend rerouted $net_name
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set ::touched $net_name $net
+    }
+  }
+  if {![llength $rerouted]} {
+    return $violations
+  }
+  utl::warn FLW 981 "antenna: routing $rerouted again alone, with their long runs on faulty layers two layers up"
+  route_with_access_repair $route_options
+  return [check_antennas -report_file $::antenna_report]
+}
+
+proc repair_antennas_by_route {route_options first_seed} {
+  set violations [lift_round $route_options]
 
   # First round: each net with the nets around its driver and gates, no higher than its own
   # global route. A jog on a layer above the net's guides, next to the driver, left a long
@@ -566,7 +697,7 @@ proc repair_antennas_by_route {route_options first_seed} {
       route_with_access_repair $route_options
       set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     }
-    set violations [check_antennas -report_file $::antenna_report]
+    set violations [lift_round $route_options]
   }
 
   for {set round 1} {$violations && $round <= 2} {incr round} {
@@ -595,7 +726,7 @@ proc repair_antennas_by_route {route_options first_seed} {
       dict set ::touched [$net getName] $net
     }
     route_with_access_repair [options_with_seed $route_options $seed]
-    set violations [check_antennas -report_file $::antenna_report]
+    set violations [lift_round $route_options]
   }
   return $violations
 }

@@ -1,10 +1,10 @@
 include = "signoff/sk_flagger.limits.toml"
 design = "design.json"
 # Equivalence and the decks run long on a block of ten macros and about 30,000 cells. The
-# mutation check's equivalence proofs needed the longer time-out too: at 6, a proof of mutant 31
-# (out_flag never reset) finished in one CI run and not in the next, which cost the bar.
-# Its last step has a CPU limit of 13 s that patience does not raise (r20: the same at 10 and
-# 15). It takes 11.5 s on an idle machine and ran past 13 s with other runs beside it.
+# mutation check's equivalence proofs run under fixed CPU limits (20 s, and 13 s for the second
+# engine) that patience does not raise (the same at 10, 15 and 20); the proof of mutant 31
+# (out_flag never reset) needs about as much, so it ends in some runs and not in others. That
+# is a 'tool:' row in signoff/pending.
 patience = 10
 
 [files]
