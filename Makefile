@@ -5,6 +5,10 @@ SHELL := /bin/bash
 CONFIG := signoff/sk_flagger.toml
 BUILD := build
 PYTHON ?= python3
+# Jobs of a whole sign-off. The mutation check's proof of an equivalent mutant has a fixed CPU
+# limit of 20 s and takes 15 s alone, but 20 to 21 s beside other runs; the tiled DRC takes as many
+# threads as jobs, and at 8 jobs the proof ran out in r24 and r25, so whole sign-offs run at 4.
+SIGNOFF_JOBS ?= 4
 
 include tb/bench.mk
 include flow/flow.mk
@@ -50,12 +54,12 @@ OWN_CHECKS = check-floorplan check-crossings check-reset-x check-scan-shift chec
 signoff: flow cases eco-synth
 	$(MAKE) eco-change
 	status=0; \
-	signoff run $(ECO_CONFIG) -j 8 --out $(BUILD)/signoff/$(ECO) $(if $(RECORD),--record) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(ECO) $(if $(RECORD),--record) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 signoff-base: flow cases
 	status=0; \
-	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/sk_flagger $(if $(RECORD),--record) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/sk_flagger $(if $(RECORD),--record) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status

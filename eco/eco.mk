@@ -53,7 +53,7 @@ eco-change: finish eco-synth
 	  CHECKS_BUILD=$(BUILD)/checks/$(ECO)
 
 eco-signoff: cases
-	signoff run $(ECO_CONFIG) -j 8 --out $(BUILD)/signoff/$(ECO) $(if $(RECORD),--record)
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(ECO) $(if $(RECORD),--record)
 
 # Own checks on the change
 # The placement, the stage databases and the floorplan are the base's; the final database,
@@ -85,9 +85,10 @@ eco-paths:
 	done; \
 	exit $$failed
 
-# Picture of the change for a run record: make eco-picture RUN=r23
+# Picture of the change for a run record: make eco-picture RUN=r23 [EXTRA_NETS="net1 net2"]
 eco-picture:
 	test -n "$(RUN)"
 	cd $(FLOW_BUILD) && CHANGE_ODB=$(ECO_RESULTS)/6_final.odb CHANGE_PATCH=$(CURDIR)/$(ECO_PATCH) \
+	  $(if $(EXTRA_NETS),CHANGE_EXTRA_NETS="$(EXTRA_NETS)") \
 	  CHANGE_PNG=$(FLOW_BUILD)/change_nets.png $(FLOW_GUI) $(FLOW_ROOT)/flow/save_change_image.tcl
 	convert $(FLOW_BUILD)/change_nets.png -colors 64 runs/$(RUN)_change_nets.png

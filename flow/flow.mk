@@ -213,4 +213,4 @@ metal-change: finish
 # The bench, gate simulation, mutants and power read the generated cases.
 # RECORD=1 writes the change's row into runs/signoff.csv, which sign-off's record check compares.
 signoff-metal-change: cases
-	signoff run signoff/metal_change.toml -j 8 --out $(BUILD)/signoff/metal_change $(if $(RECORD),--record)
+	signoff run signoff/metal_change.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/metal_change $(if $(RECORD),--record)

@@ -1,5 +1,6 @@
 # Picture of a metal-only change: its new nets and the spares it uses, highlighted over the placed cells
-# Run under openroad -gui with CHANGE_ODB, CHANGE_PATCH and CHANGE_PNG
+# Run under openroad -gui with CHANGE_ODB, CHANGE_PATCH and CHANGE_PNG; CHANGE_EXTRA_NETS, if set,
+# names more nets to highlight in the third colour (such as the nets that the antenna rounds rerouted)
 
 read_db $::env(CHANGE_ODB)
 set block [ord::get_db_block]
@@ -23,5 +24,13 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
+if {[info exists ::env(CHANGE_EXTRA_NETS)]} {
+  foreach net_name $::env(CHANGE_EXTRA_NETS) {
+    if {[$block findNet $net_name] eq "NULL"} {
+      error "CHANGE_EXTRA_NETS: no net $net_name"
+    }
+    select -type Net -name $net_name -highlight 2
+  }
+}
 save_image -area $area -width 1000 $::env(CHANGE_PNG)
 exit
