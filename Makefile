@@ -6,9 +6,9 @@ CONFIG := signoff/sk_flagger.toml
 BUILD := build
 PYTHON ?= python3
 # Jobs of a whole sign-off. The mutation check's proof of an equivalent mutant has a fixed CPU
-# limit of 20 s and takes 15 s alone, but 20 to 21 s beside other runs; the tiled DRC takes as many
-# threads as jobs, and at 8 jobs the proof ran out in r24 and r25, so whole sign-offs run at 4.
-SIGNOFF_JOBS ?= 4
+# limit of 20 s and takes 15 s alone, but 20 to 21 s beside other runs, and it ran out at 8 jobs
+# and at 4 alike (r25), so fewer jobs buy nothing there; signoff/pending has the row.
+SIGNOFF_JOBS ?= 8
 
 include tb/bench.mk
 include flow/flow.mk
