@@ -28,21 +28,21 @@ The change uses 26 spares of clusters c13, c20, c29, c38, c51, c59, c64 and c72 
 seven MUX2, three inverters, three NOR2, one AOI21 and six ``buf_8``), marked ``used`` in
 ``spares.csv``; the other 658 stay free for a later change. The whole block was routed again,
 so every metal and via mask is made again, with these areas of difference against release
-1.3: Metal1 20 um2, Via1 158 um2, Metal2 22,435 um2, Via2 1,202 um2, Metal3 44,739 um2, Via3
-144 um2, Metal4 10,820 um2, Via4 69 um2 and Metal5 7,008 um2. TopMetal1 and every layer below
+1.3 (run r25): Metal1 20 um2, Via1 156 um2, Metal2 21,651 um2, Via2 1,182 um2, Metal3 44,209
+um2, Via3 139 um2, Metal4 10,696 um2, Via4 67 um2 and Metal5 7,041 um2. TopMetal1 and every layer below
 Metal1 are release 1.3's.
 
 =============================================  ==================  ==================
-Figure (sign-off)                              Release 1.3 (r20)   Release 1.4 (r23)
+Figure (sign-off)                              Release 1.3 (r20)   Release 1.4 (r25)
 =============================================  ==================  ==================
-setup slack at slow, ``func``                  +0.693 ns           +0.825 ns
+setup slack at slow, ``func``                  +0.693 ns           +0.822 ns
 hold slack at fast                             +0.054 ns           +0.067 ns
 total power on the workload, typical           48.74 mW            48.75 mW
 clock network power                            5.394 mW            5.397 mW
 static IR drop, VDD                            0.228% (2.73 mV)    0.227% (2.72 mV)
 register clock latency at slow (sign-off)      2.097 ns            2.091 ns
-register clock skew at slow (sign-off)         0.393 ns            0.373 ns
-port skew                                      0.132 ns            0.124 ns
+register clock skew at slow (sign-off)         0.393 ns            0.372 ns
+port skew                                      0.132 ns            0.128 ns
 wire length                                    1.8490 m            1.8569 m
 scan flops on chains                           4,665               4,671
 =============================================  ==================  ==================
@@ -53,9 +53,9 @@ and 584 flops (chains 0 to 7), 4,671 in all, and a load takes 585 shift cycles.
 ``make check-scan-shift`` shifted a pattern through every chain of the change's netlist without
 a wrong bit.
 
-Note that sign-off of release 1.4 is open on one item: three nets far from the change break
-the antenna ratio after the whole route, which no diode can mend on metal alone (see
-``signoff/pending``).
+Note that sign-off of release 1.4 is open on one item, the mutation check's draw over all
+modules, which a fault of the sign-off command costs (a proof that runs out of its fixed CPU
+limit, see ``signoff/pending``); the layout's checks, the antenna check among them, pass.
 
 Release 1.3
 -----------
@@ -408,7 +408,7 @@ A change to a released block starts from that release's routed database and a
 patch file that names the spares to use and the connections to make and cut
 (``flow/changes/``). ``make metal-change PATCH=...`` applies it without
 placing, moving, adding or removing a cell, reroutes the changed nets, routes
-a net with an antenna fault again instead of adding a diode, and writes the final database, the GDS
+a net with an antenna fault again, with its long runs lifted two layers up, instead of adding a diode, and writes the final database, the GDS
 and the views of the change as a flow variant of its own. Sign-off then judges
 it with ``signoff/metal_change.toml``, whose ``[frozen]`` section holds the base
 layers, placement, pins and outline of the release. The README gives the

@@ -96,14 +96,24 @@ routes again, up to three times.
 Nothing may be placed, so antenna faults are repaired by routing only.
 ``repair_antennas -jumper_only`` inserts jumpers only while no net of the block has detailed
 wires, so it works with ``all`` (with a margin of 30%) and merely checks the new global routes
-with ``nets``. After the detailed route, each net over the antenna ratio is routed again with
-the nets within 3 um of its cells, no higher than the top layer of its global route, and then
-up to twice more with another seed of the router's order and the nets around its driver and
-gates. A fault that is left is reported (``FLW-0983``) and does not stop the stage, because
-sign-off's antenna check judges the layout. In the replacement-off change the whole route left
-six far nets over the ratio, which the base's wires were not, and the rounds brought them down
-to a few that are listed in ``signoff/pending`` (run r22): the router joins their long runs to
-their drivers through a jog on the layer above, whatever the seed.
+with ``nets``. After the detailed route, each net over the antenna ratio is first routed
+again alone, with every run of its global route on the faulty layer that is longer than three
+routing cells lifted two layers up, to the next layer of the same direction (Metal2 to Metal4,
+Metal3 to Metal5), and the run's own layer and the one between kept in its two end cells for
+the vias (lift round, ``FLW-0981``). The gates then see only short stubs on the faulty layer,
+and the lifted run reaches the driver's via stack on its own layer. A net that is still
+faulty, or whose fault lies on Metal4 or Metal5, is routed again with the nets within 3 um of
+its cells, no higher than the top layer of its global route, and then up to twice more with
+another seed of the router's order and the nets around its driver and gates; a lift round
+follows each of those rounds. A fault that is left is reported (``FLW-0983``) and does not stop
+the stage, because sign-off's antenna check judges the layout.
+
+In the replacement-off change the whole route leaves six far nets over the ratio, which the
+base's wires were not: the router joins some long runs to their drivers through a jog on the
+layer above, whatever the seed. Without the lift round the other rounds left three of them
+(runs r22 and r23). In run r24 the lift round alone cleared those three on r23's final
+database, with no routing violation, and in the stage it cleared five of the six, the sixth
+(``_07491_``, which had no run to lift) going in the neighbour round that follows.
 
 Note that the router reports no open. On the trial build, the pins of
 ``u_pyramid.u_pyr_b.u_macro`` lie off the routing grid (DRT-0418), and a changed net on
@@ -144,13 +154,16 @@ net of that leaf's registers, and linked into its chain right after one of them.
 nets ``header[10]``, ``force_parity`` and the long net of ``integral_replace_off`` are
 buffered with the clusters' ``buf_8``, and six of the eight loads of ``flag_6`` move to the new
 replacement select. The patch names the nets of release 1.3's build, which ``make flow``
-rebuilds from ``rtl/`` exactly (runs r22 and r23 compared every GDS layer with release 1.3's).
+rebuilds from ``rtl/`` exactly (runs r22, r23 and r25 compared every GDS layer with release 1.3's).
 
-In run r23 the stage took 1,775 s to GDS and views, of which 1,494 s in the route and the
-antenna rounds. Sign-off with ``signoff/replace_off.toml`` passed 29 checks, ``frozen`` (no
-cell added, removed, resized or moved), ``equiv`` and ``rtl`` among them, and left the antenna
-check open on three far nets (``signoff/pending``). The change alters nine masks, Metal1 to
-Metal5 and Via1 to Via4, because the whole block was routed again; on Metal1 only 20 um2.
+In run r25, the release run, the stage took 990 s to GDS and views, of which 720 s in the route
+and the antenna rounds (r23: 1,775 and 1,494 s, with two seed rounds more). Sign-off with
+``signoff/replace_off.toml`` passed 29 checks, ``frozen`` (no cell added, removed, resized or
+moved), ``equiv``, ``rtl`` and ``antenna`` among them, and left the mutation check's draw over
+all modules open under a 'tool:' row of ``signoff/pending`` (a proof that runs out of a fixed
+CPU limit). In r23 the antenna check had been open on three far nets. The change alters nine
+masks, Metal1 to Metal5 and Via1 to Via4, because the whole block was routed again; on Metal1
+only 20 um2.
 
 Rehearsal
 ---------

@@ -1278,7 +1278,7 @@ Every new path starts and ends at a register in one cycle, and none adds a
 cycle. The estimates below came from half-perimeter wire and the slow Liberty
 delays of the cells, before the change was routed. ``make eco-paths`` gives the
 measured worst slack through each net of the patch, from sign-off's parasitics
-of run r23 with the block's constraints (no derates): +1.214 ns for setup at
+of run r23 with the block's constraints (no derates; r25: +1.219 and +0.227 ns): +1.214 ns for setup at
 slow, on the CONTROL read into ``reply_data[10]``, which passes through the old
 read multiplexer; +4.914 ns through the replacement select; and +0.224 ns for
 hold at fast, on the scan link from ``replace_even`` to ``force_parity``.
@@ -1307,7 +1307,7 @@ Targets of the change
 ^^^^^^^^^^^^^^^^^^^^^
 
 Release 1.4 sets these targets, beside the specification's, which all stay met. The measured
-figures are in the README and the record of run r23.
+figures are in the README and the record of run r25 (r23 was the first release run).
 
 ================================================  ======================  ==========================
 Figure                                            Release 1.3 (r20, r21)  Target
@@ -1333,19 +1333,20 @@ coverage, mutants                                 99.9 / 99.3%, 26 of     at lea
 the change stage's run time, to GDS and views     500 s (r21)             recorded
 ================================================  ======================  ==========================
 
-Run r23 met every target above but the sign-off's verdict, which is ``SIGNOFF OPEN``: the
-antenna check fails on three nets far from the change (best figure: three nets, the worst at a
-ratio of 372.9 against 200). What limits it is the route, not the logic. Three attempts are
-recorded in run r22: routing only the changed nets, which left thousands of faults at the used
-clusters because the base's wires covered the spares' output pins; routing those nets with
-their neighbours within 1 um and 50 um, which was worse; and routing the whole block again,
-which is clean but draws a few far nets over the antenna ratio, with rounds per net (other
-seeds, neighbours, layers up to the net's guides) that left three of six. A diode, which would
-mend them, cannot be added on metal alone. Two of the specification's targets that the
-project's own checks measure are open as well: the path-delay correlation (+9.67% mean) and
-the global-route stage margin, 0.545 ns below sign-off against 0.433 ns allowed, because the
-change's route gave sign-off 0.132 ns more setup slack while the stages stay release 1.3's;
-a metal-only change cannot run them again.
+Run r25 met every target above but the sign-off's verdict, which is ``SIGNOFF OPEN`` on one
+item: the mutation check's draw over all modules, where the proof of an equivalent mutant
+(out_flag never reset, which no port shows) ran out of its fixed CPU limit of 20 s, which
+patience does not raise, beside the sign-off's other runs; that is listed as a fault of the
+sign-off command. The first release run, r23, was open on the antenna check instead, with three
+nets far from the change over the ratio: the whole-block route joins some long runs to their
+drivers through a jog on the layer above, and its rounds (other seeds, neighbours, layers up to
+the net's guides) left three of six. Run r24 found the mend on metal alone: each faulty net
+routed again by itself with its long runs on the faulty layer lifted two layers up, so that the
+gates see only stubs there; the stage now does that first, and r25's antenna check passed. Two
+of the specification's targets that the project's own checks measure stay open: the path-delay
+correlation (+9.85% mean) and the global-route stage margin, 0.542 ns below sign-off against
+0.433 ns allowed, because the change's route gave sign-off 0.129 ns more setup slack while the
+stages stay release 1.3's; a metal-only change cannot run them again.
 
 Findings on the spares
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -1368,8 +1369,8 @@ findings are for the next base spin.
   access points, and a change that reroutes only its own nets meets the kept
   wires there (run r22). Spare sites with a free track over every pin, or a
   routing blockage over the clusters' pins in the base, would let a change route
-  only its nets; this change routed the whole block again and lost the base's
-  antenna-clean wires on three far nets.
+  only its nets; this change routed the whole block again, which drew six far
+  nets over the antenna ratio until their long runs were lifted (run r24).
 
 Figures and their sources
 -------------------------

@@ -23,14 +23,14 @@ replace_off,core_area_um2,3.44179e+06
 replace_off,die_area_um2,3.58461e+06
 replace_off,excepted_endpoints,8554
 replace_off,exceptions,6
-replace_off,hold_slack_ns,0.066452
+replace_off,hold_slack_ns,0.066571
 replace_off,max_delays_ns,29.1948
 replace_off,period_ns,8.658
-replace_off,power_mw,48.7528
-replace_off,setup_slack_ns,0.824666
+replace_off,power_mw,48.7538
+replace_off,setup_slack_ns,0.821892
 replace_off,synth_cells,21497
 replace_off,timed_endpoints,28190
-replace_off,wire_length_um,1.85694e+06
+replace_off,wire_length_um,1.85691e+06
 sk_flagger,bench_cycles,135700
 sk_flagger,bench_latency_cycles,33800
 sk_flagger,bench_samples_per_cycle,1

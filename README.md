@@ -2,17 +2,17 @@
 
 `sk_flagger` is the RFI flagger of the pulsar and transient search back-end, between the channelizer (west) and the dedispersion engine (east). It takes one complex 8+8-bit sample per cycle in 528-slot frames, integrates the power of each of 512 channels over four frames, and tests spectral kurtosis over 16-frame blocks at five scales (1x1, 1x4, 2x2, 4x4 and 4x16 blocks by channels). Integrals covered by a flagged group are replaced by the channel's last clean mean, unless the replacement-off bit is set, and every integral leaves exactly 64 frames plus 8 cycles after its last sample. The block is built flat on IHP SG13G2 at 115.5 MHz with ten SRAM macros.
 
-![Routed layout, run r23](doc/images/routed_small.png)
+![Routed layout, run r25](doc/images/routed_small.png)
 
-Release 1.4 is commit `360e998`, built and checked by run r23 (`make signoff RECORD=1` from a clean checkout). It adds the replacement-off bit (`CONTROL[10]`), with which a flagged integral leaves as computed and keeps its flag, to release 1.3 by a metal-only change: release 1.3's base layers, built from `rtl/` (release 1.3's RTL), with 26 of its spare cells rewired, so that only the metal and via masks are made again. **The sign-off command leaves it open on one check** (`SIGNOFF OPEN replace_off (not signed off): 29 passed; open: antenna`): three nets far from the change break the antenna ratio after the change's whole-block route, and a metal-only change can add no diode. **Release 1.4 is therefore not signed off.** The project's own checks pass but for the path-delay correlation, open since release 1.0, and the global-route stage margin (-0.545 ns against a window of 0.433 ns), since the change's route gave sign-off 0.132 ns more setup slack than the unchanged stages of release 1.3 estimate. The RTL in `rtl/` is frozen at release 1.3, and the change to it is the patch `eco/replace_off/rtl.patch` (see Release 1.4).
+Release 1.4 is commit `1dba881`, built and checked by run r25 (`make signoff RECORD=1` from a clean checkout). It adds the replacement-off bit (`CONTROL[10]`), with which a flagged integral leaves as computed and keeps its flag, to release 1.3 by a metal-only change: release 1.3's base layers, built from `rtl/` (release 1.3's RTL), with 26 of its spare cells rewired, so that only the metal and via masks are made again. **The sign-off command leaves it open on one item** (`SIGNOFF OPEN replace_off (not signed off): 29 passed; open: mutants`): its proof of an equivalent mutant, which no port shows, runs out of a fixed CPU limit beside the sign-off's other runs, and the draw over all modules then stands at 25 of 30 against 26. That is listed in `signoff/pending` as a fault of the sign-off command (a 'tool:' row); the project has no proof of its own to stand in, and the written argument in *Testbench of the flagger*, section Mutants that no run catches, takes its place. **Release 1.4 is therefore not signed off.** Every check of the layout passes, the antenna check among them, which the first release run r23 had left open. The project's own checks pass but for the path-delay correlation, open since release 1.0, and the global-route stage margin (-0.542 ns against a window of 0.433 ns), since the change's route gave sign-off 0.129 ns more setup slack than the unchanged stages of release 1.3 estimate. The RTL in `rtl/` is frozen at release 1.3, and the change to it is the patch `eco/replace_off/rtl.patch` (see Release 1.4).
 
 ## Targets and results
 
-All figures are from run r23, release 1.4 at commit `360e998`, unless the row names another run; the records are in `runs/`. Placement, the clock tree and the stage estimates are release 1.3's base, which r23 built again identically to r20.
+All figures are from run r25, release 1.4 at commit `1dba881`, unless the row names another run; the records are in `runs/`. Placement, the clock tree and the stage estimates are release 1.3's base, which r25 built again identically to r20.
 
 | Target (specification) | Measured | Status |
 | --- | --- | --- |
-| Core clock 8.658 ns at slow with 5% OCV and 0.26 ns setup uncertainty, both modes | setup slack +0.825 ns (func, slow, extracted) | met |
+| Core clock 8.658 ns at slow with 5% OCV and 0.26 ns setup uncertainty, both modes | setup slack +0.822 ns (func, slow, extracted) | met |
 | Hold at slow, typical and fast, 0.05 ns uncertainty | worst +0.067 ns over all corners and both modes; no delay cell on a macro DIN or BM pin | met |
 | Slew, capacitance and fanout | electrical check 19 of 19 | met |
 | One input slot per cycle | `bench_samples_per_cycle` 1.0 | met |
@@ -22,14 +22,14 @@ All figures are from run r23, release 1.4 at commit `360e998`, unless the row na
 | Utilization 53% (the project's check: within 2.5 points) | 54.51% placed, 55.07% final (r20; the change adds no cell) | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | routing check passes; no TopMetal2 shape in the GDS | met |
 | Static IR drop 3% per rail | 0.23% (2.72 mV) on VDD at 48.8 mW on the workload | met |
-| DRC and LVS with the kit's decks | clean (density not checked; SRAM macros are black boxes); antenna: 3 nets over the ratio | **open** |
+| DRC and LVS with the kit's decks | clean, antenna too (density not checked; SRAM macros are black boxes); r23: 3 nets over the antenna ratio | met |
 | Macro clock ahead of the registers (R8): at least 0.8 ns at slow, 0.35 ns at fast, at most 1.2 ns at slow | 1.104 to 1.173 ns at slow, 0.446 to 0.487 ns at fast (tree stage, r20) | met |
 | Signals across the middle macro row only in its two channels, about 80 of them (the plan) | 150 functional crossings and 16 scan links, all in the channels, worst detour 32.7 um (the project's check allows 160) | met |
 | Per-layer wire capacitance within 8% of OpenRCX | Metal2 +4.6%, Metal3 +2.8%, Metal4 +3.7%, Metal5 -4.7% | met |
-| Estimated delay of 200 worst paths within 5% of extracted | mean +9.67%, worst +23.71%, 197 paths over 5% (global-route estimate of the base against the change's extraction) | **open** |
-| Stage margins (never more optimistic than sign-off, at most 5% of the period pessimistic) | placement -0.332, clock tree -0.355, global route -0.545 ns against sign-off's +0.825 ns (r20: -0.200, -0.223, -0.413 against +0.693 ns) | **open** |
+| Estimated delay of 200 worst paths within 5% of extracted | mean +9.85%, worst +23.70%, 196 paths over 5% (global-route estimate of the base against the change's extraction) | **open** |
+| Stage margins (never more optimistic than sign-off, at most 5% of the period pessimistic) | placement -0.329, clock tree -0.352, global route -0.542 ns against sign-off's +0.822 ns (r20: -0.200, -0.223, -0.413 against +0.693 ns) | **open** |
 | Coverage 90% of lines and branches | 99.9% of lines, 99.3% of branches (changed RTL) | met |
-| Mutants 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20) (changed RTL) | met |
+| Mutants 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) (changed RTL): the proof of the equivalent mutant 32 ran out of CPU time (r23: 26 of 30) | **open** (tool) |
 | Equivalence, RTL against netlist, structure, crossings, gate simulation | pass | met |
 
 Release 1.3 has targets of its own for the spare cells, against release 1.2 (run r18); `make check-spares` measures the first three:
@@ -52,26 +52,29 @@ The figures of r20 are in `runs/signoff.csv` and `runs/stage_margins.csv`.
 
 ## Release 1.4
 
-Release 1.4 is commit `360e998`, run r23 (`runs/r23_release.rst`). It adds the replacement-off bit, `CONTROL[10]` (`replace_off`), which lets a flagged integral leave as computed with its flag set, and status word 527 bit 7 (*Interface of the spectral kurtosis RFI flagger*, section Replacement and the last clean mean). The bit is made on release 1.3's base layers by a metal-only change with 26 spare cells, so only metal and via masks are made again. `rtl/` stays release 1.3's, and `make flow` rebuilds release 1.3's base from it; the change to the RTL is `eco/replace_off/rtl.patch`, applied to a copy in `build/eco/replace_off/rtl`, and the change to the layout is `eco/replace_off/layout.patch` (*Metal-only change*, section The replacement-off change).
+Release 1.4 is commit `1dba881`, run r25 (`runs/r25_release.rst`). It adds the replacement-off bit, `CONTROL[10]` (`replace_off`), which lets a flagged integral leave as computed with its flag set, and status word 527 bit 7 (*Interface of the spectral kurtosis RFI flagger*, section Replacement and the last clean mean). The bit is made on release 1.3's base layers by a metal-only change with 26 spare cells, so only metal and via masks are made again. `rtl/` stays release 1.3's, and `make flow` rebuilds release 1.3's base from it; the change to the RTL is `eco/replace_off/rtl.patch`, applied to a copy in `build/eco/replace_off/rtl`, and the change to the layout is `eco/replace_off/layout.patch` (*Metal-only change*, section The replacement-off change).
 
-Run r23 (`make signoff RECORD=1` from a clean clone of `360e998`, empty build, 8 threads) built the base in about 50 minutes, identical to r20 on all 34 GDS layers, and the change in 1,775 s. Its sign-off gave `SIGNOFF OPEN replace_off (not signed off): 29 passed; open: antenna; not applicable: rebuilt, levels, faults, record`: `frozen` (no cell added, removed, resized or moved), `equiv` against the resynthesized changed RTL, `rtl`, the bench on the changed RTL and both netlists, gate simulation, coverage, mutants, timing, DRC and LVS all pass. The antenna check fails on three nets far from the change, listed in `signoff/pending` with the attempts made (record `runs/r22_replace_off_trials.rst`). Since the sign-off command did not pass, `--release` was not run. The project's own checks on the change pass but for the path-delay correlation (+9.67% mean, worst +23.71%) and the stage margins, where release 1.3's global-route estimate now stands 0.545 ns below the change's sign-off WNS (window 0.433 ns); both are listed in `signoff/pending`. The release was built from commit `360e998`; the commits after it add only documents, records and a picture script.
+Run r25 (`make signoff RECORD=1` from a clean clone of `1dba881`, empty build, 8 threads) built the base in 43 minutes, identical to r20 on all 34 GDS layers, and the change in 990 s. Its sign-off gave `SIGNOFF OPEN replace_off (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record`: `frozen` (no cell added, removed, resized or moved), `equiv` against the resynthesized changed RTL, `rtl`, the bench on the changed RTL and both netlists, gate simulation, coverage, timing, antenna, DRC and LVS all pass. The mutation check's draw over all modules is open under a 'tool:' row of `signoff/pending`: the proof that shows mutant 32 (`out_flag` never reset) equivalent runs under a fixed CPU limit of 20 s, which patience does not raise; it took 15 s of CPU alone and 20 to 21 s beside other runs (record `runs/r24_antenna_lift.rst`). A second sign-off of the same build at 4 jobs (commit `a05a8dc`) gave the same verdict. Since the sign-off command did not pass, `--release` was not run. The project's own checks on the change pass but for the path-delay correlation (+9.85% mean, worst +23.70%) and the stage margins, where release 1.3's global-route estimate stands 0.542 ns below the change's sign-off WNS (window 0.433 ns); both are listed in `signoff/pending`. The commits after `1dba881` add only documents, records, the picture script's extra nets and the number of sign-off jobs, which went to 4 and back to 8.
 
-| Target (release 1.4) | r20 / r21 | r23 | Status |
+The first release run, r23 at `360e998` (`runs/r23_release.rst`), was open on the antenna check: three nets far from the change over the ratio after the whole-block route. Run r24 (`runs/r24_antenna_lift.rst`) mended them on metal alone by routing each faulty net again by itself with its long runs on the faulty layer lifted two layers up, and the change stage now does that first (*Metal-only change*, section Routing).
+
+| Target (release 1.4) | r20 / r21 | r25 (r23) | Status |
 | --- | --- | --- | --- |
-| cells added, removed, resized or moved against release 1.3 (sign-off `frozen`) | 0 (r21) | 0 added, 0 removed, 0 resized, 0 moved; 7,531 nets with other wires | met |
-| GDS layers other than metal and via, against a build of release 1.3 (`make check-base-layers`) | - | identical on all 25 such layers, against r23's base and against r20 | met |
-| layers changed, the masks to make again (`changed_layers.csv`) | - | Metal1 20.4, Via1 158.3, Metal2 22,435.1, Via2 1,202.3, Metal3 44,738.8, Via3 143.9, Metal4 10,819.8, Via4 69.0, Metal5 7,007.6 um2 | listed |
-| the change's sign-off: `frozen`, `equiv` against the resynthesized changed RTL, `rtl` against the changed RTL | PASS (r21, function kept) | frozen, equiv and rtl pass; `SIGNOFF OPEN`, 29 passed, antenna open on 3 far nets | **open** |
+| cells added, removed, resized or moved against release 1.3 (sign-off `frozen`) | 0 (r21) | 0 added, 0 removed, 0 resized, 0 moved; 7,453 nets with other wires (r23: 7,531) | met |
+| GDS layers other than metal and via, against a build of release 1.3 (`make check-base-layers`) | - | identical on all 25 such layers, against r25's base and against r20 | met |
+| layers changed, the masks to make again (`changed_layers.csv`) | - | Metal1 20.1, Via1 155.6, Metal2 21,650.8, Via2 1,182.0, Metal3 44,208.6, Via3 139.1, Metal4 10,696.1, Via4 66.7, Metal5 7,041.0 um2 | listed |
+| the change's sign-off: `frozen`, `equiv` against the resynthesized changed RTL, `rtl` against the changed RTL | PASS (r21, function kept) | frozen, equiv, rtl and antenna pass; `SIGNOFF OPEN`, 29 passed, mutants open under a 'tool:' row (r23: antenna open on 3 far nets) | **open** |
+| antenna faults after the change (sign-off) | 0 (r21) | 0 (r23: 3) | met |
 | bench: existing and new cases on the RTL, the resynthesized netlist and the change's netlist | - | 11 of 11 runs (14 items) on the RTL, gate simulation 22 of 22; latency 33,800 for every integral | met |
 | scan flops on chains, the new ones among them | 4,665 of 4,666 (r21) | 4,671 of 4,671, chains of 583 to 585 flops (`make check-scan-shift`) | met |
-| setup and hold at every corner and mode, with the new paths' worst slack | +0.693 / +0.054 ns | +0.825 / +0.067 ns; through the patch's nets +1.214 ns setup at slow, +0.224 ns hold at fast (`make eco-paths`) | met |
+| setup and hold at every corner and mode, with the new paths' worst slack | +0.693 / +0.054 ns | +0.822 / +0.067 ns; through the patch's nets +1.219 ns setup at slow, +0.227 ns hold at fast (`make eco-paths`) | met |
 | mean insertion and skew at slow | 2.147 / 0.318 ns | 2.147 / 0.318 ns | met |
 | hold cells | 23 | 23 | met |
 | clock network power | 5.394 mW | 5.397 mW | met |
 | total power | 48.74 mW | 48.75 mW | met |
 | wire | 1.8490 m | 1.8569 m | met |
-| coverage; mutants | 99.9 / 99.3%; 26 of 30, 17 of 20 | 99.9 / 99.3%; 26 of 30, 17 of 20 (changed RTL) | met |
-| the change stage's run time, to GDS and views | 500 s (r21) | 1,775 s (29.6 min), of which 1,494 s in the script: the whole route and the antenna rounds | recorded |
+| coverage; mutants | 99.9 / 99.3%; 26 of 30, 17 of 20 | 99.9 / 99.3%; 25 of 30, 17 of 20 (changed RTL; r23: 26 of 30) | **open** (tool) |
+| the change stage's run time, to GDS and views | 500 s (r21) | 990 s, of which 720 s in the script (r23: 1,775 s) | recorded |
 
 What each target builds:
 
@@ -89,9 +92,9 @@ What each target builds:
 
 Known limits of release 1.4:
 
-* Three nets far from the change break the antenna ratio, so the sign-off is open on its antenna check (`signoff/pending`, record `runs/r22_replace_off_trials.rst`): `scan_out_1_south_net` (372.9 on Metal2 against 200), `net13255` (207.7) and `net15786` (263.1, the enable of a statistics clock gate copy). The change routes the whole block again, because routing only the changed nets on the release 1.3 database left thousands of faults at the used clusters, and the router joins these nets' long runs to their drivers through a jog on the layer above, which the base's wires did not. A metal-only change can add no diode, and rerouting them with other seeds, with their neighbours and within their guides' layers left these three.
+* The sign-off is open on the mutation check's draw over all modules, under a 'tool:' row: the proof of the equivalent mutant 32 runs out of its fixed CPU limit whenever other runs share the machine, the sign-off's own ones included. No bench can catch a mutant that no port shows, and the project has no proof of its own; *Testbench of the flagger*, section Mutants that no run catches, gives the argument. The same row stands for release 1.3's configuration, whose mutant 31 is the same.
+* The change routes the whole block again, because routing only the changed nets on the release 1.3 database left thousands of faults at the used clusters (run r22). The whole route draws six far nets over the antenna ratio, which the lift round and one neighbour round mend; a later change on another base may meet a fault that lifting cannot reach (a run on Metal4 or Metal5), and no diode can be added on metal alone.
 * Every used cluster loses its free spare flop: after the change, 317 registers lie farther than 150 um from a free spare flop (the farthest 258.1 um). The next base spin should place a second flop in the clusters near the configuration unit and the status bank, where the change took five of its six flops.
-* The mutation check's proof of mutant 32 (mutant 31 of release 1.3's draw, `out_flag` never reset) needs most of its fixed CPU limit, so sign-off must run on an otherwise idle machine.
 * The known limits of release 1.3 below still hold, but for the scan chains: every used spare flop is linked into a chain.
 
 ## Release 1.3
