@@ -103,9 +103,9 @@ in every run:
 ==========================================  ============  ===================================
 Run                                         Patience, -j  Machine
 ==========================================  ============  ===================================
-bench, coverage and mutants of the change   20, 4         idle but for the run itself
+bench, coverage and mutants of the change   20, 4         the lift trial (8 threads) beside it
 the same                                    20, 1         the change stage beside it
-the same                                    20, 4         sign-off and the flow beside it
+the same                                    20, 4         a whole sign-off beside it
 whole sign-off of the change (above)        10, 8         the flow beside it
 CI on a clean clone of 1dba881 (base and    10, 4         the release run beside it
 change)
@@ -114,9 +114,10 @@ change)
 Each proof runs as ``prlimit --cpu=20 yosys-abc -c '... &lcorr; &scl; &scorr; &put; dprove
 ...'`` at patience 10 and at 20 alike, and its second engine (``pdr``) under ``--cpu=13``. The
 help says that a proof undecided after about a minute leaves a survivor and that patience
-multiplies every time-out. The mutant's two files were copied while the check ran, and the
-same command, by hand with a CPU limit of 90 s, proved it in 21.39 s and 20.02 s of CPU
-(``Networks are equivalent``) with the release run and another sign-off on the machine. In r23
-it had ended within the limit (dprove at 10.02 s). The draw over all modules is therefore listed
-in ``signoff/pending`` as a fault of the sign-off command, in both configurations; with the row
-CI passed on 1dba881 in 17 minutes with the draw open (``OPEN mutants``) in both.
+multiplies every time-out. The mutant's two files were copied while the check ran, and the same
+command, by hand with a CPU limit of 90 s, proved it in 21.39 s and 20.02 s of CPU (``Networks
+are equivalent``) with the release run and another sign-off on the machine, and in 15.08 and
+15.42 s alone, after the release run (r25). In r23 it had ended within the limit (dprove at
+10.02 s). The draw over all modules is therefore listed in ``signoff/pending`` as a fault of
+the sign-off command, in both configurations; with the row CI passed on 1dba881 in 17 minutes
+with the draw open (``OPEN mutants``) in both.
