@@ -6,8 +6,8 @@ CONFIG := signoff/sk_flagger.toml
 BUILD := build
 PYTHON ?= python3
 # Jobs of a whole sign-off. The mutation check's proof of an equivalent mutant has a fixed CPU
-# limit of 20 s and takes 15 s alone, but 20 to 21 s beside other runs, and it ran out at 8 jobs
-# and at 4 alike (r25), so fewer jobs buy nothing there; signoff/pending has the row.
+# limit of 20 s and takes 15 s alone, but 20 to 21 s beside other runs, and it ran out at 8, 4 and
+# 2 jobs alike (r25), so fewer jobs buy nothing there; signoff/pending has the row.
 SIGNOFF_JOBS ?= 8
 
 include tb/bench.mk

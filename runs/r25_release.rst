@@ -4,7 +4,7 @@ r25: release 1.4, the replacement-off change with its antenna faults mended
 Run r25 is ``make signoff RECORD=1`` from a fresh clone of main at commit 1dba881 with an
 empty build folder, at 8 threads, and a second sign-off of the same build at 4 jobs from
 commit a05a8dc, which differs from 1dba881 only in the number of sign-off jobs and in the
-picture script. It built release 1.3's base from ``rtl/``, synthesized the changed RTL, made
+picture script, and a third at 2 jobs from f34ccbc, which adds only documents. It built release 1.3's base from ``rtl/``, synthesized the changed RTL, made
 the change on the base's final database with ``eco/replace_off/layout.patch``, the whole-block
 route and the lift round of the antenna repair, signed the change off with
 ``signoff/replace_off.toml`` and ran every own check on it. Release 1.4 rests on it.
@@ -93,8 +93,21 @@ mutation check's own simulations and the RTL check, after the decks had ended:
    OPEN  mutants      ... 25 of 30 caught ... [open: tool: ...]
    SIGNOFF OPEN replace_off (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
 
-Fewer jobs bought nothing, and the number of jobs went back to 8 in the commit after a05a8dc.
-Both sign-offs wrote the same 16 figures; ``runs/signoff.csv`` holds them.
+A third sign-off of the same build, ``make eco-signoff RECORD=1 SIGNOFF_JOBS=2`` at f34ccbc
+(2 jobs), lost the proof again, with a load average of about 2 on the machine:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 216 s
+   OPEN  mutants      1 of 2 items passed, 2205 s
+   PASS  drc          3 of 3 items passed, 4792 s
+   SIGNOFF OPEN replace_off (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+While that sign-off ran, the proof's own command (``prlimit --cpu=20 yosys-abc -c '...'`` of
+``proof32.log.cmd``) on the files copied in r24 was killed at 19.93 s of CPU, where it had
+ended in 15.08 and 15.42 s with nothing else on the machine. Fewer jobs bought nothing, and the
+number of jobs stays at 8 (commit 5a8f570). The sign-offs wrote the same 16 figures;
+``runs/signoff.csv`` holds those of the first.
 
 Own checks
 ----------
@@ -154,7 +167,7 @@ What failed or went unchecked
 -----------------------------
 
 * Sign-off is open on the mutation check's draw over all modules, which the proof of the
-  equivalent mutant 32 cost by running out of its fixed CPU limit in both sign-offs
+  equivalent mutant 32 cost by running out of its fixed CPU limit in all three sign-offs
   (a 'tool:' row in ``signoff/pending``). Release 1.4 is therefore not signed off.
 * The path-delay correlation and the global-route stage margin, measured by the project's own
   checks, are open (``signoff/pending``).

@@ -54,7 +54,7 @@ The figures of r20 are in `runs/signoff.csv` and `runs/stage_margins.csv`.
 
 Release 1.4 is commit `1dba881`, run r25 (`runs/r25_release.rst`). It adds the replacement-off bit, `CONTROL[10]` (`replace_off`), which lets a flagged integral leave as computed with its flag set, and status word 527 bit 7 (*Interface of the spectral kurtosis RFI flagger*, section Replacement and the last clean mean). The bit is made on release 1.3's base layers by a metal-only change with 26 spare cells, so only metal and via masks are made again. `rtl/` stays release 1.3's, and `make flow` rebuilds release 1.3's base from it; the change to the RTL is `eco/replace_off/rtl.patch`, applied to a copy in `build/eco/replace_off/rtl`, and the change to the layout is `eco/replace_off/layout.patch` (*Metal-only change*, section The replacement-off change).
 
-Run r25 (`make signoff RECORD=1` from a clean clone of `1dba881`, empty build, 8 threads) built the base in 43 minutes, identical to r20 on all 34 GDS layers, and the change in 990 s. Its sign-off gave `SIGNOFF OPEN replace_off (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record`: `frozen` (no cell added, removed, resized or moved), `equiv` against the resynthesized changed RTL, `rtl`, the bench on the changed RTL and both netlists, gate simulation, coverage, timing, antenna, DRC and LVS all pass. The mutation check's draw over all modules is open under a 'tool:' row of `signoff/pending`: the proof that shows mutant 32 (`out_flag` never reset) equivalent runs under a fixed CPU limit of 20 s, which patience does not raise; it took 15 s of CPU alone and 20 to 21 s beside other runs (record `runs/r24_antenna_lift.rst`). A second sign-off of the same build at 4 jobs (commit `a05a8dc`) gave the same verdict. Since the sign-off command did not pass, `--release` was not run. The project's own checks on the change pass but for the path-delay correlation (+9.85% mean, worst +23.70%) and the stage margins, where release 1.3's global-route estimate stands 0.542 ns below the change's sign-off WNS (window 0.433 ns); both are listed in `signoff/pending`. The commits after `1dba881` add only documents, records, the picture script's extra nets and the number of sign-off jobs, which went to 4 and back to 8.
+Run r25 (`make signoff RECORD=1` from a clean clone of `1dba881`, empty build, 8 threads) built the base in 43 minutes, identical to r20 on all 34 GDS layers, and the change in 990 s. Its sign-off gave `SIGNOFF OPEN replace_off (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record`: `frozen` (no cell added, removed, resized or moved), `equiv` against the resynthesized changed RTL, `rtl`, the bench on the changed RTL and both netlists, gate simulation, coverage, timing, antenna, DRC and LVS all pass. The mutation check's draw over all modules is open under a 'tool:' row of `signoff/pending`: the proof that shows mutant 32 (`out_flag` never reset) equivalent runs under a fixed CPU limit of 20 s, which patience does not raise; it took 15 s of CPU alone and 20 to 21 s beside other runs (record `runs/r24_antenna_lift.rst`). Sign-offs of the same build at 4 jobs (commit `a05a8dc`) and at 2 (`SIGNOFF_JOBS=2` at `f34ccbc`) lost the proof as well. Since the sign-off command did not pass, `--release` was not run. The project's own checks on the change pass but for the path-delay correlation (+9.85% mean, worst +23.70%) and the stage margins, where release 1.3's global-route estimate stands 0.542 ns below the change's sign-off WNS (window 0.433 ns); both are listed in `signoff/pending`. The commits after `1dba881` add only documents, records, the picture script's extra nets and the number of sign-off jobs, which went to 4 and back to 8.
 
 The first release run, r23 at `360e998` (`runs/r23_release.rst`), was open on the antenna check: three nets far from the change over the ratio after the whole-block route. Run r24 (`runs/r24_antenna_lift.rst`) mended them on metal alone by routing each faulty net again by itself with its long runs on the faulty layer lifted two layers up, and the change stage now does that first (*Metal-only change*, section Routing).
 
