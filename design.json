@@ -49,7 +49,9 @@
       "+test=reset",
       "+test=config",
       "+test=extremes",
-      "+test=mixed"
+      "+test=mixed",
+            "+test=replace_off",
+            "+test=replace_off_restart"
     ]
   },
   "spec": "doc/interface.rst",

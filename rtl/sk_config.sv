@@ -1,7 +1,8 @@
 // Configuration registers, readback and status counters.
 // Header packets of a running stream write shadow settings and read registers. The shadow
 // set is staged at the end of frame 2 of every span and put in force at the end of frame 3,
-// together with the span's output shift, which is kept for two spans by span parity.
+// together with the span's output shift and replacement-off bit, which are kept for two
+// spans by span parity.
 module sk_config #(
   parameter int NUM_SCALES = 5
 ) (
@@ -25,6 +26,8 @@ module sk_config #(
   output logic [1:0]        shift,
   output logic [1:0]        shift_even,
   output logic [1:0]        shift_odd,
+  output logic              replace_even,
+  output logic              replace_odd,
   output logic [4:0][11:0]  threshold_low,
   output logic [4:0][11:0]  threshold_high,
 
@@ -109,10 +112,12 @@ module sk_config #(
   logic              force_clk;
   logic [4:0]        shadow_enable;
   logic [1:0]        shadow_shift;
+  logic              shadow_replace_off;
   logic [4:0][11:0]  shadow_low;
   logic [4:0][11:0]  shadow_high;
   logic [4:0]        staged_enable;
   logic [1:0]        staged_shift;
+  logic              staged_replace_off;
   logic [4:0][11:0]  staged_low;
   logic [4:0][11:0]  staged_high;
 
@@ -144,12 +149,14 @@ module sk_config #(
     if (!rst_n) begin
       shadow_enable <= BUILT;
       shadow_shift <= '0;
+      shadow_replace_off <= 1'b0;
       shadow_low <= {5{RESET_LOW}};
       shadow_high <= {5{RESET_HIGH}};
     end else begin
       if (address == ADDRESS_CONTROL) begin
         shadow_enable <= header[4:0] & BUILT;
         shadow_shift <= (header[9:8] == 2'd3) ? 2'd2 : header[9:8];
+        shadow_replace_off <= header[10];
       end
       if (threshold_built && !address[0]) begin
         shadow_low[threshold_scale] <= header[11:0];
@@ -164,11 +171,13 @@ module sk_config #(
     if (!rst_n) begin
       staged_enable <= BUILT;
       staged_shift <= '0;
+      staged_replace_off <= 1'b0;
       staged_low <= {5{RESET_LOW}};
       staged_high <= {5{RESET_HIGH}};
     end else begin
       staged_enable <= shadow_enable;
       staged_shift <= shadow_shift;
+      staged_replace_off <= shadow_replace_off;
       staged_low <= shadow_low;
       staged_high <= shadow_high;
     end
@@ -180,6 +189,8 @@ module sk_config #(
       shift <= '0;
       shift_even <= '0;
       shift_odd <= '0;
+      replace_even <= 1'b0;
+      replace_odd <= 1'b0;
       threshold_low <= {5{RESET_LOW}};
       threshold_high <= {5{RESET_HIGH}};
     end else begin
@@ -189,8 +200,10 @@ module sk_config #(
       threshold_high <= staged_high;
       if (force_parity) begin
         shift_odd <= staged_shift;
+        replace_odd <= staged_replace_off;
       end else begin
         shift_even <= staged_shift;
+        replace_even <= staged_replace_off;
       end
     end
   end
@@ -203,7 +216,7 @@ module sk_config #(
     if (address == ADDRESS_ID) begin
       read_value = IDENTITY;
     end else if (address == ADDRESS_CONTROL) begin
-      read_value = {6'd0, shadow_shift, 3'd0, shadow_enable};
+      read_value = {5'd0, shadow_replace_off, shadow_shift, 3'd0, shadow_enable};
     end else if (address == ADDRESS_FRAMING_ERRORS) begin
       read_value = framing_errors;
     end else if (address == ADDRESS_DROPPED_READS) begin

@@ -23,6 +23,8 @@ module sk_egress #(
   // output shift of the last two spans
   input  logic [1:0]       shift_even,
   input  logic [1:0]       shift_odd,
+  input  logic             replace_even,
+  input  logic             replace_odd,
 
   // status
   input  logic [4:0][15:0] flag_count,
@@ -41,6 +43,7 @@ module sk_egress #(
   output logic [3:0]       read_position,
   output logic [2:0]       flag_bit,
   output logic [1:0]       integral_shift,
+  output logic             integral_replace_off,
   input  logic             mask_flag,
   input  logic [15:0]      mask_value,
 
@@ -130,6 +133,7 @@ module sk_egress #(
       read_position <= '0;
       flag_bit <= '0;
       integral_shift <= '0;
+      integral_replace_off <= 1'b0;
       number <= '0;
     end else if (output_start) begin
       integrals <= output_integrals;
@@ -137,9 +141,11 @@ module sk_egress #(
       flag_bit <= {!span_parity, frame[5:4]};
       if (output_integrals) begin
         integral_shift <= span_parity ? shift_even : shift_odd;
+        integral_replace_off <= span_parity ? replace_even : replace_odd;
         number <= (spans == 2'd1 && frame == 6'd3) ? 32'd0 : number + 32'd1;
       end else begin
         integral_shift <= '0;
+        integral_replace_off <= 1'b0;
       end
     end
   end
@@ -218,7 +224,7 @@ module sk_egress #(
   end
 
   assign timestamp = integrals ? timestamp_history[HISTORY-1] : 64'd0;
-  assign final_word = {9'd0, 3'(NUM_SCALES), running_sample, integral_shift, integrals};
+  assign final_word = {8'd0, integral_replace_off, 3'(NUM_SCALES), running_sample, integral_shift, integrals};
 
   always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin

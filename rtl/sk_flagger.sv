@@ -119,6 +119,8 @@ module sk_flagger #(
   logic [1:0]        shift;
   logic [1:0]        shift_even;
   logic [1:0]        shift_odd;
+  logic              replace_even;
+  logic              replace_odd;
   logic [4:0][11:0]  threshold_low;
   logic [4:0][11:0]  threshold_high;
   logic [15:0]       framing_errors;
@@ -144,6 +146,8 @@ module sk_flagger #(
     .shift          (shift),
     .shift_even     (shift_even),
     .shift_odd      (shift_odd),
+    .replace_even   (replace_even),
+    .replace_odd    (replace_odd),
     .threshold_low  (threshold_low),
     .threshold_high (threshold_high),
     .framing_errors (framing_errors),
@@ -227,6 +231,7 @@ module sk_flagger #(
   logic [3:0]       read_position;
   logic [2:0]       flag_bit;
   logic [1:0]       integral_shift;
+  logic             integral_replace_off;
   logic             mask_flag;
   logic [15:0]      mask_value;
   logic [15:0]      delay_value;
@@ -269,7 +274,8 @@ module sk_flagger #(
     .read_enable    (read_enable),
     .read_channel   (read_channel),
     .flag_bit       (flag_bit),
-    .integral_shift (integral_shift),
+    .integral_shift       (integral_shift),
+    .integral_replace_off (integral_replace_off),
     .integral_value (delay_value),
     .out_flag       (mask_flag),
     .out_value      (mask_value),
@@ -292,6 +298,8 @@ module sk_flagger #(
     .output_integrals (output_integrals),
     .shift_even       (shift_even),
     .shift_odd        (shift_odd),
+    .replace_even     (replace_even),
+    .replace_odd      (replace_odd),
     .flag_count       (flag_count),
     .framing_errors   (framing_errors),
     .dropped_reads    (dropped_reads),
@@ -306,6 +314,7 @@ module sk_flagger #(
     .read_position    (read_position),
     .flag_bit         (flag_bit),
     .integral_shift   (integral_shift),
+    .integral_replace_off (integral_replace_off),
     .mask_flag        (mask_flag),
     .mask_value       (mask_value),
     .east_valid       (east_valid),

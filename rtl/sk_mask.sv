@@ -2,7 +2,8 @@
 // Evaluator results land in small flag buffers indexed by channel, and a write cursor that
 // trails the frame by MASK_WRITE_SLOT slots merges the flags of each channel into its one
 // port B write. Output frames read flags and last clean means on port A, replace flagged
-// integrals, and write the new last clean means back at the same slot offset.
+// integrals unless replacement is off for them, and write the new last clean means back at
+// the same slot offset.
 module sk_mask
   import sk_pkg::*;
 #(
@@ -34,6 +35,7 @@ module sk_mask
   input  logic [8:0]       read_channel,
   input  logic [2:0]       flag_bit,
   input  logic [1:0]       integral_shift,
+  input  logic             integral_replace_off,
   input  logic [15:0]      integral_value,
   output logic             out_flag,
   output logic [15:0]      out_value,
@@ -274,7 +276,7 @@ module sk_mask
     end else begin
       out_valid <= read_valid_6;
       out_flag <= read_valid_6 && flag_6;
-      out_value <= flag_6 ? rescaled : integral_value;
+      out_value <= (flag_6 && !integral_replace_off) ? rescaled : integral_value;
     end
   end
 
