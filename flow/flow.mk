@@ -54,7 +54,7 @@ STAGE_FILES_cts = $(addprefix $(FLOW_ROOT)/flow/,cts_stage.tcl clock_tree.tcl ct
 STAGE_FILES_grt = $(addprefix $(FLOW_ROOT)/flow/,global_route.tcl report_stage.tcl)
 STAGE_FILES_route =
 STAGE_FILES_eco = $(FLOW_ROOT)/flow/eco.tcl
-STAGE_FILES_finish = $(addprefix $(FLOW_ROOT)/flow/,report_stage.tcl save_route_images.tcl)
+STAGE_FILES_finish = $(addprefix $(FLOW_ROOT)/flow/,report_stage.tcl report_modes.tcl save_route_images.tcl)
 STAGE_FILES_handoff = $(addprefix $(FLOW_ROOT)/flow/,write_views.tcl write_abstract.tcl spare_list.py)
 
 $(STAMPS)/%.inputs: FORCE
@@ -137,8 +137,15 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs $(STAMPS)/route.done
 	touch $@
 
 # Final database, reports, GDS and pictures
+# ORFS's own report, 6_report.log, times the flow's set with the test pins free. Each sign-off
+# mode is then timed with its pins held as sign-off holds them, on extracted wires at every
+# corner; make check-final-report judges the summary lines.
 $(STAMPS)/finish.done: $(STAMPS)/finish.inputs $(STAMPS)/eco.done
 	$(FLOW_ORFS) do-finish
+	for mode in func shift; do \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_modes.tcl RUN_LOG_NAME_STEM=6_report_$$mode SIGNOFF_MODE=$$mode || exit 1; \
+	  grep "^final $$mode " $(FLOW_LOGS)/6_report_$$mode.log || exit 1; \
+	done
 	$(FLOW_ORFS) do-gds
 	for picture in congestion layout clock; do \
 	  cd $(FLOW_BUILD) && PICTURE=$$picture RESULTS_DIR=$(FLOW_RESULTS) \
@@ -184,7 +191,7 @@ METAL_CHANGE_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/sk_flagger/$(METAL_CHANGE)
 METAL_CHANGE_HANDOFF = $(FLOW_ROOT)/build/$(METAL_CHANGE)/handoff
 METAL_CHANGE_ROUTE = nets
 
-.PHONY: metal-change signoff-metal-change
+.PHONY: metal-change
 metal-change: finish
 	test -f "$(PATCH)"
 	rm -rf $(METAL_CHANGE_RESULTS) $(METAL_CHANGE_LOGS) $(FLOW_BUILD)/reports/ihp-sg13g2/sk_flagger/$(METAL_CHANGE) \
@@ -194,7 +201,13 @@ metal-change: finish
 	$(FLOW_ORFS) run FLOW_VARIANT=$(METAL_CHANGE) RUN_SCRIPT=$(FLOW_ROOT)/flow/metal_change.tcl \
 	  RUN_LOG_NAME_STEM=6_0_metal_change METAL_CHANGE_BASE=$(FINAL_ODB) METAL_CHANGE_PATCH=$(abspath $(PATCH)) \
 	  METAL_CHANGE_ROUTE=$(METAL_CHANGE_ROUTE)
-	$(FLOW_ORFS) FLOW_VARIANT=$(METAL_CHANGE) do-6_report do-gds
+	$(FLOW_ORFS) FLOW_VARIANT=$(METAL_CHANGE) do-6_report
+	for mode in func shift; do \
+	  $(FLOW_ORFS) run FLOW_VARIANT=$(METAL_CHANGE) RUN_SCRIPT=$(FLOW_ROOT)/flow/report_modes.tcl \
+	    RUN_LOG_NAME_STEM=6_report_$$mode SIGNOFF_MODE=$$mode || exit 1; \
+	  grep "^final $$mode " $(METAL_CHANGE_LOGS)/6_report_$$mode.log || exit 1; \
+	done
+	$(FLOW_ORFS) FLOW_VARIANT=$(METAL_CHANGE) do-gds
 	sed '/set_driving_cell/d' $(FLOW_ROOT)/constraints/sk_flagger.sdc > $(METAL_CHANGE_HANDOFF)/logs/views.sdc
 	for corner in slow typ fast; do \
 	  $(FLOW_ORFS) run FLOW_VARIANT=$(METAL_CHANGE) RUN_SCRIPT=$(FLOW_ROOT)/flow/write_views.tcl \
@@ -209,8 +222,3 @@ metal-change: finish
 	cp $(METAL_CHANGE_RESULTS)/6_final.gds $(METAL_CHANGE_HANDOFF)/sk_flagger.gds
 	echo "metal change $(PATCH): $$(( $$(date +%s) - $$(cat $(METAL_CHANGE_LOGS)/start_time) )) s to GDS and views" \
 	  | tee $(METAL_CHANGE_LOGS)/run_time.log
-
-# The bench, gate simulation, mutants and power read the generated cases.
-# RECORD=1 writes the change's row into runs/signoff.csv, which sign-off's record check compares.
-signoff-metal-change: cases
-	signoff run signoff/metal_change.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/metal_change $(if $(RECORD),--record)

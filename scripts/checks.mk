@@ -151,6 +151,26 @@ check-crossings:
 SPARES_DATABASE = $(CHECKS_RESULTS)/6_final.odb
 SPARES_SITES = $(firstword $(wildcard $(CHECKS_RESULTS)/spare_sites.json) $(FLOW_RESULTS)/spare_sites.json)
 
+# The flow's own final report in each mode, with sign-off's holds: no negative slack and no slew,
+# capacitance or fanout miss. A missing or unparsed summary line fails.
+FINAL_REPORT_LOGS = $(FLOW_LOGS)
+
+.PHONY: check-final-report
+
+check-final-report:
+	status=0; \
+	for mode in func shift; do \
+	  line=$$(grep "^final $$mode setup " $(FINAL_REPORT_LOGS)/6_report_$$mode.log); \
+	  if [ -z "$$line" ]; then echo "CHECK-FINAL-REPORT FAIL: no summary line for $$mode in $(FINAL_REPORT_LOGS)"; status=1; continue; fi; \
+	  echo "$$line"; \
+	  echo "$$line" | awk '$$3 != "setup" || $$5 != "tns" || $$7 != "hold" || $$9 != "tns" || $$11 != "max_slew" \
+	    || $$13 != "max_capacitance" || $$15 != "max_fanout" || NF != 16 { exit 2 } \
+	    $$4 < 0 || $$6 < 0 || $$8 < 0 || $$10 < 0 || $$12 != 0 || $$14 != 0 || $$16 != 0 { exit 1 }'; \
+	  case $$? in 0) ;; 1) echo "CHECK-FINAL-REPORT FAIL: $$mode misses"; status=1 ;; \
+	    *) echo "CHECK-FINAL-REPORT FAIL: $$mode summary not parsed"; status=1 ;; esac; \
+	done; \
+	[ $$status -eq 0 ] && echo "CHECK-FINAL-REPORT PASS"; exit $$status
+
 .PHONY: check-spares
 
 check-spares:

@@ -15,7 +15,7 @@ gds = "build/flow/results/ihp-sg13g2/sk_flagger/metal_change/6_final.gds"
 [frozen]
 start = "build/flow/results/ihp-sg13g2/sk_flagger/base/6_final.odb"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["spare_c*_flop"]
+except = ["spare_c*_flop", "spare_c*_flop_b"]
 reason = "a spare flop taken into use joins the clock tree as a new sink, on the leaf that the change gives it"
 
 [[macro]]
