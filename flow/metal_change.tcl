@@ -376,6 +376,26 @@ dict for {pin_name net_name} $expected {
     [expr {$net_name eq "" ? "unconnected" : $net_name}]"
 }
 
+# Keep-outs over the connected spare pins
+# The base holds a Metal2 obstruction over each open spare pin (flow/spares.tcl), so that its
+# wires keep off the pin's access points. Those over the pins that the change connects go.
+set keepout_layer [[ord::get_db_tech] findLayer Metal2]
+set keepouts_removed 0
+dict for {pin_name net_name} $expected {
+  if {$net_name eq ""} continue
+  set pin_box [[$block findITerm $pin_name] getBBox]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $keepout_layer} continue
+    if {[$box xMin] < [$pin_box xMax] && [$box xMax] > [$pin_box xMin]
+        && [$box yMin] < [$pin_box yMax] && [$box yMax] > [$pin_box yMin]} {
+      odb::dbObstruction_destroy $obstruction
+      incr keepouts_removed
+    }
+  }
+}
+utl::info FLW 978 "$keepouts_removed Metal2 keep-outs removed over the connected spare pins"
+
 # Every changed net keeps one driver, and every input of a changed cell stays connected
 dict for {net_name net} $touched {
   set drivers 0

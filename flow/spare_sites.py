@@ -14,14 +14,23 @@ CLUSTER_ROWS = [
     [("tie_low_0", "sg13g2_tielo"), ("flop", "sg13g2_sdfrbpq_1"), ("mux2", "sg13g2_mux2_1"),
      ("tie_high_0", "sg13g2_tiehi"), ("nand2", "sg13g2_nand2_1"), ("inv", "sg13g2_inv_1")],
     [("tie_low_1", "sg13g2_tielo"), ("nor2", "sg13g2_nor2_1"), ("xnor2", "sg13g2_xnor2_1"),
-     ("buf", "sg13g2_buf_8"), ("delay", "sg13g2_dlygate4sd3_1"), ("a21oi", "sg13g2_a21oi_1")],
+     ("buf", "sg13g2_buf_8"), ("delay", "sg13g2_dlygate4sd3_1"), ("a21oi", "sg13g2_a21oi_1"),
+     ("diode", "sg13g2_antennanp"), ("const_high", "sg13g2_tiehi"), ("const_low", "sg13g2_tielo")],
 ]
+# A third row in the clusters at the likeliest places of a change: a second flop, MUX2 and buf_8
+CHANGE_ROW = [("tie_low_2", "sg13g2_tielo"), ("flop_b", "sg13g2_sdfrbpq_1"), ("mux2_b", "sg13g2_mux2_1"),
+              ("buf_b", "sg13g2_buf_8")]
+# The diode and the two constant cells stay unconnected, like every spare output. A load whose
+# cell a cluster does not hold is not tied there.
 TIES = {
     "tie_low_0": [("flop", "D"), ("flop", "SCD"), ("flop", "SCE"), ("flop", "CLK"), ("flop", "RESET_B"),
                   ("mux2", "A0"), ("mux2", "A1"), ("mux2", "S")],
     "tie_high_0": [("nand2", "A"), ("nand2", "B"), ("inv", "A"), ("a21oi", "A1"),
                    ("a21oi", "A2"), ("a21oi", "B1")],
-    "tie_low_1": [("nor2", "A"), ("nor2", "B"), ("xnor2", "A"), ("xnor2", "B"), ("buf", "A"), ("delay", "A")],
+    "tie_low_1": [("nor2", "A"), ("nor2", "B"), ("xnor2", "A"), ("xnor2", "B"), ("buf", "A"), ("delay", "A"),
+                  ("buf_b", "A")],
+    "tie_low_2": [("flop_b", "D"), ("flop_b", "SCD"), ("flop_b", "SCE"), ("flop_b", "CLK"),
+                  ("flop_b", "RESET_B"), ("mux2_b", "A0"), ("mux2_b", "A1"), ("mux2_b", "S")],
 }
 
 # Likeliest places of a change, each given a cluster of its own: registers by name and band
@@ -54,7 +63,7 @@ def main():
 
     # Widths of the two rows
     widths = []
-    for row in CLUSTER_ROWS:
+    for row in CLUSTER_ROWS + [CHANGE_ROW]:
         width = 0
         for kind, master_name in row:
             master = db.findMaster(master_name)
@@ -111,31 +120,40 @@ def main():
         return total / (9 * bin_size * bin_size)
 
     # Anchors: two abutting rows with room for the cluster, clear of macros, keep-outs,
-    # the channel mouths and the clock pin
+    # the channel mouths and the clock pin. An anchor whose third row above is free as well
+    # can take a cluster with the change row.
     margin = 6 * units
     rows = sorted(block.getRows(), key=lambda row: row.getBBox().yMin())
     step = 20 * rows[0].getSite().getWidth()
+
+    def is_blocked(box):
+        return any(box[0] < o.xMax() and o.xMin() < box[2] and box[1] < o.yMax() and o.yMin() < box[3]
+                   for o in obstacles)
+
     anchors = []
-    for lower, upper in zip(rows, rows[1:]):
+    for index, (lower, upper) in enumerate(zip(rows, rows[1:])):
         low_box = lower.getBBox()
         up_box = upper.getBBox()
         if up_box.yMin() != low_box.yMax():
             continue
+        top = rows[index + 2] if index + 2 < len(rows) else None
+        if top is not None and (top.getBBox().yMin() != up_box.yMax() or top.getBBox().xMin() > low_box.xMin()
+                                or top.getBBox().xMax() < low_box.xMax()):
+            top = None
         x_min = max(low_box.xMin(), up_box.xMin()) + margin
         x_max = min(low_box.xMax(), up_box.xMax()) - margin - footprint
         site = lower.getSite().getWidth()
         x = x_min + (-(x_min - low_box.xMin())) % site
         while x <= x_max:
             box = (x - margin, low_box.yMin() - margin, x + footprint + margin, up_box.yMax() + margin)
-            blocked = any(box[0] < o.xMax() and o.xMin() < box[2] and box[1] < o.yMax() and o.yMin() < box[3]
-                          for o in obstacles)
             flop = (x + flop_offset, (low_box.yMin() + low_box.yMax()) / 2)
             near = [point for point in channel_buffers
                     if abs(point[0] - flop[0]) + abs(point[1] - flop[1]) < 40 * units]
             if clock_pin and abs(clock_pin[0] - flop[0]) + abs(clock_pin[1] - flop[1]) < 60 * units:
                 near.append(clock_pin)
-            if not blocked and not near:
-                anchors.append((x, lower, upper, flop))
+            if not is_blocked(box) and not near:
+                tall = top is not None and not is_blocked(box[:3] + (top.getBBox().yMax() + margin,))
+                anchors.append((x, lower, upper, flop, top if tall else None))
             x += step
     if not anchors:
         sys.exit("spare_sites: no free site for a cluster")
@@ -176,13 +194,15 @@ def main():
                 return False
         return True
 
-    def place(members, reason):
+    def place(members, reason, tall=False):
         # Among the sites within reach of every member, the one with the least cell area about it
         mean_x = sum(register[1] for register in members) / len(members)
         mean_y = sum(register[2] for register in members) / len(members)
         options = []
         for anchor in anchors:
             flop = anchor[3]
+            if tall and anchor[4] is None:
+                continue
             if abs(flop[0] - mean_x) + abs(flop[1] - mean_y) > 2 * reach:
                 continue
             if not clear_of_clusters(anchor):
@@ -265,15 +285,18 @@ def main():
             sys.exit(f"spare_sites: no registers for the {reason}")
         mean_x = sum(register[1] for register in members) / len(members)
         mean_y = sum(register[2] for register in members) / len(members)
-        if place([("centre", mean_x, mean_y)], reason) is None:
+        if place([("centre", mean_x, mean_y)], reason, tall=True) is None:
             sys.exit(f"spare_sites: no site for the {reason}")
 
     # Cells of each cluster, row by row from the anchor
     clusters = []
     for index, cluster in enumerate(sorted(chosen, key=lambda c: (c["anchor"][1].getBBox().yMin(), c["anchor"][0]))):
-        x, lower, upper, flop = cluster["anchor"]
+        x, lower, upper, flop, top = cluster["anchor"]
+        cluster_rows = CLUSTER_ROWS
+        if cluster["reason"] != "register cover":
+            cluster_rows = CLUSTER_ROWS + [CHANGE_ROW]
         cells_out = []
-        for row, (kinds, db_row) in enumerate(zip(CLUSTER_ROWS, (lower, upper))):
+        for kinds, db_row in zip(cluster_rows, (lower, upper, top)):
             cell_x = x
             for kind, master_name in kinds:
                 cells_out.append({"kind": kind, "master": master_name, "x": cell_x,
