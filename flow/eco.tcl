@@ -218,6 +218,30 @@ set repair_options {}
 append_env_var repair_options MATCH_CELL_FOOTPRINT -match_cell_footprint 0
 log_cmd repair_design -cap_margin 5 -slew_margin 5 {*}$repair_options
 
+# Buffers that repair_design inserted
+# Its fanout repair inserts the weakest buffer, sg13g2_buf_1, and resizes it only when a
+# Liberty limit is broken, which a buf_1 avoids even at 100 fF with 0.7 ns of slew. In r25 it
+# split five nets that were over the fanout limit only by their antenna diodes, and two such
+# buffers in series added 1.3 ns between the reset mux and the statistics clock gates. Each new
+# buffer therefore takes the size that the resizer's target slew gives for its load, from the
+# loads back to the driver, so that each one sees the buffers it drives at their final size.
+sta::levelize
+set repair_buffers {}
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set buffer_pin [get_pins [$inst getName]/X]
+  lappend repair_buffers [list [[lindex [$buffer_pin vertices] 0] level] $buffer_pin]
+}
+foreach repair_buffer [lsort -integer -decreasing -index 0 $repair_buffers] {
+  set buffer_pin [lindex $repair_buffer 1]
+  set buffer_cell [get_cells -of_objects $buffer_pin]
+  set size_before [get_property $buffer_cell ref_name]
+  rsz::resize_to_target_slew $buffer_pin
+  if {[get_property $buffer_cell ref_name] ne $size_before} {
+    utl::info FLW 973 "[get_full_name $buffer_cell]: $size_before to [get_property $buffer_cell ref_name]"
+  }
+}
+
 # Capacitance that repair leaves
 # repair_design judges a new wire by the estimate, and a few long routed nets stay over
 # Liberty's limit with their extracted load (six in r9). Such a driver takes the next drive
