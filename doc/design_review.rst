@@ -472,3 +472,85 @@ did not hold on the netlist, and the plan's text that led to them is corrected.
      - minor
      - The plan gives the measured slacks of the new paths from the run.
      - The change's sign-off timing.
+
+Release 2.0 is the base spin that takes the replacement-off bit into the RTL and
+the findings of release 1.4 into the spare clusters (*Design plan of the
+spectral kurtosis RFI flagger*, sections Spare cells and Estimates by stage).
+One reviewer, with only the requirements, the plan and the interface, reported
+the findings N1 to N8 on the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The second flops stand in the five extra clusters, on top of a
+       lattice that already keeps every register within 140 um. A change
+       that takes the only flop of a lattice cluster, as release 1.4 did
+       four times, leaves the registers around it about 280 um from the next
+       free flop, and a rehearsal that uses only second flops cannot miss
+       the reach target.
+     - serious
+     - A change takes the second flops first, and a lattice flop only where
+       ``make check-spares`` on the changed database still shows every
+       register within 150 um. The plan states the rule, and the rehearsal
+       record gives the reach after the change.
+     - ``make check-spares`` on the rehearsal's database.
+   * - N2
+     - With the base's global-route margin at -0.413 ns (r20) and the
+       rehearsal allowed 0.03 ns more setup slack, the rehearsal's margin
+       can reach -0.443 ns, outside the 0.433 ns window, and a metal-only
+       change cannot rerun the stages.
+     - serious
+     - The base's margins must leave 0.03 ns inside the window (-0.403 ns
+       at most for global route). The record compares both.
+     - ``make check-stage-margins`` on the base and on the rehearsal.
+   * - N3
+     - The obstruction grown by 0.05 um over an open output leaves 0.20 um
+       to a Via1 landing on the next Metal2 track over three tie-held inputs
+       (``nand2_1`` A and B, ``a21oi_1`` B1), under the 0.21 um spacing.
+     - minor
+     - None in this spin. Those inputs keep access points off that track,
+       and each is reached by its tie net's own via, which a change takes
+       over. The figure of the obstructions' area is corrected.
+     - The base's detailed route (no pin without access) and the access
+       report of ``make check-spares``.
+   * - N4
+     - The diode's input counts as a fanout load, so a net at eight loads
+       cannot take it, and a fault on Metal4 or Metal5 cannot be lifted two
+       layers up (TopMetal1 carries the grid).
+     - minor
+     - The plan says so: the diode is a load in the change stage's fanout
+       check, and a fault on Metal4 or Metal5 is mended by a diode.
+     - The change stage's fanout check and the rehearsal's antenna check.
+   * - N5
+     - The plan's cluster area and utilization were those of release 1.3,
+       and the two rows are exactly full.
+     - minor
+     - Figures corrected from the placed database.
+     - ``make check-floorplan`` (utilization).
+   * - N6
+     - "Moves to the site nearest to the farthest of its own registers" can
+       put a register on the other side 270 um away.
+     - minor
+     - The generator takes the site that makes the largest distance to the
+       cluster's registers smallest; the plan's text now says that.
+     - ``make check-spares`` (reach on the base).
+   * - N7
+     - A rehearsal that moves loads of a register on one of the worst paths
+       moves the setup slack by more than 0.03 ns.
+     - minor
+     - The rehearsal copies and clones only cells off the worst paths.
+     - The rehearsal's sign-off timing and ``make change-paths``.
+   * - N8
+     - A copied register whose reset is "a reset net with a free load
+       near it" may be cleared where the original is not.
+     - minor
+     - A copy takes the data and reset nets of its original, so that both
+       have the same next state.
+     - ``equiv`` of the rehearsal's sign-off.

@@ -936,6 +936,14 @@ was closer than the global-route estimate (mean +9.24%, 194 over 5%). So the
 flow keeps the global-route estimate after global routing, and the correlation
 check measures that one.
 
+Placement, the tree and global route time one set of constraints with
+``scan_en`` and ``test_mode`` free, so that their repairs see the functional
+paths and the shift paths together. The ECO stage and the flow's final report
+time ``func`` and ``shift`` apart, with the two pins held as sign-off holds
+them, so that the final report and sign-off time the same paths. Until release
+1.4 the final report used the free set, and showed -0.368 ns from
+``test_mode`` into the clock gates, a path that no mode times.
+
 Pins
 ~~~~
 
@@ -1034,9 +1042,12 @@ Spare cells
 -----------
 
 Once the base masks are made, a fix or a neighbour's request has to be made on
-metal alone, with cells that are already on the die. Release 1.3 therefore
+metal alone, with cells that are already on the die. The block therefore
 carries spare cells in clusters spread over both bands, and the flow has a
-scripted route for a metal-only change (see Metal-only changes).
+scripted route for a metal-only change (see Metal-only changes). Release 1.3
+brought the clusters in, release 1.4 made a change with them (see The
+replacement-off change), and release 2.0 is the base spin that takes what that
+change found (see Findings on the spares) into the clusters.
 
 Content of a cluster
 ~~~~~~~~~~~~~~~~~~~~
@@ -1061,8 +1072,31 @@ delay      ``sg13g2_dlygate4sd3_1``    8                    hold
 =========  ==========================  ===================  ===========================
 
 NAND, NOR and XNOR with one input held also serve as inverters, so one
-inverter a cluster is enough. A cluster holds one of each kind, nine spares,
-and three tie cells, in two abutting rows of 28.8 and 20.6 um.
+inverter a cluster is enough. Since release 2.0 every cluster also holds three
+cells that are not logic:
+
+===========  =====================  ================================================
+Kind         Cell                   Use
+===========  =====================  ================================================
+diode        ``sg13g2_antennanp``   antenna mend of a change's long net, on metal
+const_high   ``sg13g2_tiehi``       a constant 1 for up to eight new inputs
+const_low    ``sg13g2_tielo``       a constant 0 for up to eight new inputs
+===========  =====================  ================================================
+
+The diode and the two constant cells are left unconnected. Release 1.4 had
+neither (see Findings on the spares): a fault that lifting a run could not
+reach had no mend, and a constant had to be made from logic.
+
+The five clusters at the likeliest places of a change (see Number and place)
+hold a third row with a second flop, a second MUX2 and a second ``buf_8``
+(``flop_b``, ``mux2_b``, ``buf_b``) and their tie cell. In release 1.4 the
+clusters beside the configuration unit and the status bank gave up their only
+flop and MUX2, which left 317 registers more than 150 um from a free spare flop,
+and three nets at or near the fanout limit each cost a ``buf_8``. A cluster
+thus holds 9 spares, or 12 at a likely place, and three or four tie cells, in
+two abutting rows of 28.8 and 25.9 um, and a third of 29.8 um. The diode's
+input counts as a load against the fanout limit, so a net at eight loads
+cannot take it.
 
 Every spare input is held by one of its cluster's own tie cells, never straight
 by a rail, so that a change only moves a pin from the tie net to its new net.
@@ -1074,7 +1108,8 @@ Tie               Holds
 ================  ================================================================
 ``tie_low_0``     the flop's D, SCD, SCE, CLK and RESET_B, and the mux's A0, A1, S
 ``tie_high_0``    the NAND, the inverter and the and-or-invert
-``tie_low_1``     the NOR, the XNOR, the buffer and the delay cell
+``tie_low_1``     the NOR, the XNOR, the buffer, the delay cell and ``buf_b``
+``tie_low_2``     ``flop_b`` and ``mux2_b``, as ``tie_low_0`` holds the first pair
 ================  ================================================================
 
 The spare flop's clock is held low and its reset asserted, so it never toggles
@@ -1085,6 +1120,40 @@ clock nets and its clock pin is on a tie net. Spare outputs are left open.
 Every spare and tie cell is ``dont_touch`` and fixed (``FIRM``), and so are the
 tie nets, so the tree, every repair, the legalizer, fill and the ECO stage
 leave them where they are.
+
+Access to the spare pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change that routes only its own nets must find every pin that it connects
+reachable without moving other wires. In release 1.3's base the spare outputs
+were open, so the router ran Metal2 over them. Routing only the replacement-off
+change's nets then left 5,332 faults at the used clusters after 64 iterations
+(run r22), mostly shorts between the new nets and kept wires over output pins,
+and the change had to route the whole block again (7,453 nets with other wires).
+
+A spare input is on its tie net in the base, so the router gives it a via that
+other nets keep clear of, and a change that moves the pin takes that access
+point over when it routes the tie net and the new net again. The pins that the
+base leaves open (spare outputs, the diode and the constant cells) get a Metal2
+obstruction over each of their Metal1 shapes, 0.05 um wider on every side.
+Other nets keep the Metal2 spacing from it, so a via from the pin to Metal2
+fits there later, and Metal1 carries no routes (the lowest routing layer is
+Metal2). The change stage removes the obstructions over the pins that it
+connects before routing. An obstruction is not drawn in the GDS, so the base
+masks do not change.
+
+We chose this over two other means. A routing blockage over each whole cluster
+on Metal1 and Metal2 would also block the tie nets inside it, and would take
+about 76 times 30 x 11 um of Metal2 out of routing. The router has no way to
+reserve single tracks other than blockages. The pin obstructions take about
+0.37 um\ :sup:`2` each, about 3,100 in all (``FLW-0985`` in the placement log),
+about 1,150 um\ :sup:`2` of Metal2 over the whole core.
+
+``make check-spares`` reports, for every spare pin, whether one of its access
+points is free of other nets' wires, and the diodes and constant cells by
+cluster. An access point there is a Via1 position on one of the pin's Metal1
+shapes whose Metal1 and Metal2 boxes keep the layers' spacing from every shape
+of another net.
 
 Number and place
 ~~~~~~~~~~~~~~~~
@@ -1103,12 +1172,13 @@ site, among those that reach all its registers, with the least cell area in
 the 120 um around it, so that the change's wires find free routing above it.
 A tile whose centre falls on a macro is covered by the nearest sites instead,
 clusters that others make redundant are dropped, and every cluster moves to
-the site nearest to the farthest of its own registers, three times. A site
-must have two abutting rows free of macros and keep-outs by 6 um, and must lie
-40 um or more from the channel buffer pairs and 60 um or more from the clock
-pin, where the trunk starts. The trunk's repeaters and the macro feeds are
-placed later, by the tree stage, beside the macros, and the legalizer places
-them round the fixed clusters.
+the site that makes the distance to the farthest of its own registers
+smallest, three times. A site
+must have two abutting rows free of macros and keep-outs by 6 um (three rows
+at a likely place), and must lie 40 um or more from the channel buffer pairs
+and 60 um or more from the clock pin, where the trunk starts. The trunk's
+repeaters and the macro feeds are placed later, by the tree stage, beside the
+macros, and the legalizer places them round the fixed clusters.
 
 Five more clusters stand at the likeliest places of a change, at the mean of
 the registers of each:
@@ -1119,75 +1189,117 @@ the registers of each:
 * the west ingress (``u_ingress``),
 * the east egress in band B1.
 
-On the placement of r19 (see the run record), this gives 71 clusters that
-cover the registers and the five above, 76 in all, with 684 spares. The spares
-add about 13,000 um\ :sup:`2` of cells, 0.4 points of utilization.
+On the placement of r19 (see the run record), this gave 71 clusters that
+cover the registers and the five above, 76 in all, with 684 spares. On release
+2.0's placement it gives 70 and 5, with 690 spares (the third rows included),
+and the diodes and constant cells, which are not counted as spares. The
+clusters with their tie cells take about 16,300 um\ :sup:`2`, 0.45 points of
+utilization.
+
+A change takes the second flops of the likely places first. A lattice flop is
+the only free flop for the registers around it, whose next free flop then lies
+about 280 um away, so a change takes one only where ``make check-spares`` on
+the changed database still shows every register within 150 um.
 
 Spare cell targets
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.3 sets these targets, beside the specification's, which all stay met:
+Release 2.0 sets these targets, beside the specification's, which all stay
+met. The measured figures are in the README and the run records.
 
-===============================================  ===================  =========================
-Figure                                           Release 1.2 (r18)    Target
-===============================================  ===================  =========================
-spares, share of the final standard cells        0                    1.5% to 3%
-(tap, fill, decap and tie cells not counted)
-distance from every register to the nearest      none                 at most 150 um
-cluster with a spare flop
-kinds in every cluster                           none                 the nine above
-mean register insertion at slow                  2.157 ns             at most 2.5 ns
-register skew at slow                            0.326 ns             at most 0.45 ns
-hold cells                                       8                    at most 200
-clock network power                              5.035 mW             at most 6.0 mW
-total power                                      48.37 mW             at most 49.4 mW
-wire length                                      1.8399 m             at most 1.8615 m
-utilization, by the project's check              54.09% placed,       inside 53% +- 2.5
-                                                 54.58% final
-rehearsal of a metal-only change, sign-off       none                 SIGNOFF PASS
-with ``[frozen]`` keeping the base layers
-===============================================  ===================  =========================
-
-The measured figures of release 1.3 are in the README. ``make check-spares``
-reads the final database and reports the spares by kind and cluster, the share,
-the distance of every register to the nearest free spare flop, the ties of
-every spare input, and that no spare is on a chain or a clock net.
+===============================================  ========================  =========================
+Figure                                           Release 1.3 / 1.4         Target
+===============================================  ========================  =========================
+RTL against release 1.4's changed RTL            \-                        identical
+sign-off of the base (``sk_flagger``)            PASS (r20)                SIGNOFF PASS, or the tool
+                                                                           row with every attempt
+stage margins, placement / clock tree / global   -0.200 / -0.223 /         inside 0 to -0.433 ns
+route, against the base's sign-off               -0.413 ns (r20)
+the same, against the rehearsal's sign-off       -0.329 / -0.352 /         inside 0 to -0.433 ns
+                                                 -0.542 ns (r25)
+spares, share of the final standard cells (tap,  2.66% (r20)               1.5% to 3%
+fill, decap, tie and diode cells not counted)
+every register to a free spare flop, in the      145.0 um; 258.1 um, 317   at most 150 um in both
+base and after the rehearsal                     beyond 150 (r25)
+spare pins with a free access point              not measured              all
+rehearsal: nets with other wires than the base   7,453 for 78 changed      at most 750
+                                                 nets (r25)
+rehearsal: sign-off setup slack against the      +0.129 ns (r25)           within 0.03 ns
+base's
+rehearsal: routing and antenna faults, cells     0, 0, 0 (r25)             0, 0, 0
+touched
+rehearsal: whole sign-off with ``[frozen]``      PASS (r21)                SIGNOFF PASS, or the tool
+                                                                           row as above
+rehearsal: layers changed                        9 (r25)                   listed with their areas
+scan flops on chains, used spares among them     4,671 of 4,671 (r25)      all
+the flow's own final report, each mode, with     -0.368 ns on              no negative slack, no
+sign-off's holds                                 ``test_mode`` (r20)       slew over the limit
+mean insertion and skew at slow, hold cells,     2.147 / 0.318 ns, 23,     at most 2.5 / 0.45 ns,
+clock network power, total power, wire           5.397 mW, 48.75 mW,       200, 6.0 mW, 49.4 mW,
+                                                 1.8569 m (r25)            1.8615 m
+coverage; mutants                                99.9 / 99.3%; 26 of 30,   at least 90%; the bars
+                                                 17 of 20
+===============================================  ========================  =========================
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
 A change starts from the routed database of a release and a patch file, which
 names the spares to use and the connections to make and cut. The change stage
-places, moves, adds and removes no cell. It reroutes the changed nets
-incrementally, and repairs an antenna fault without a new cell, since the
-clusters hold no diodes: the net is routed again from its guides, up to three
-times, and the stage fails if the fault stays. It writes the GDS and the views
-as a flow variant of its own. Sign-off then judges it with a configuration of its own, with the same
-limits, whose ``[frozen]`` section keeps the base layers, the placement, the
-clock tree, the ports, pins and outline of the release, with only a spare flop
-that the change clocks allowed to join the tree. The README gives the steps.
+places, moves, adds and removes no cell. It removes the obstructions over the
+pins that it connects and routes again only the changed nets, and the nets
+whose wires the router moves to make room (``METAL_CHANGE_ROUTE=nets``). An
+antenna fault is mended on metal: the net's long runs are lifted two layers
+up, or the net joins a cluster's diode in the patch. A fault on Metal4 or
+Metal5 cannot be lifted two layers (TopMetal1 carries the grid), so it takes a
+diode. The stage writes the GDS
+and the views as a flow variant of its own. Sign-off then judges it with a
+configuration of its own, with the same limits, whose ``[frozen]`` section
+keeps the base layers, the placement, the clock tree, the ports, pins and
+outline of the release, with only a spare flop that the change clocks allowed
+to join the tree. The README gives the steps.
 
-A spare flop that copies or retimes a register takes its clock from the leaf
-of that register, which has a free slot, its reset from a reset net with a
-free load near it, and the data of the register. Every spare flop that a change
+A spare flop that copies a register takes its clock from the leaf of that
+register, which has a free slot, and its data and reset from the register's own
+nets, so that both have the same next state. One that retimes a register takes
+its reset from a net of the same reset tree with a free load. Every spare flop that a change
 uses is linked into a chain in the same patch, right after a register of its
 own leaf (SCD from that register's Q, SCE from a scan enable net with a free
-load), so that the block stays full scan. The rehearsal of release 1.3 left its
-flop off the chains, which the scan-shift check then reported.
+load), so that the block stays full scan.
+
+Rehearsal on the release 2.0 base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before a real change is needed, ``make rehearsal`` makes one on the base, so
+that the clusters and the change stage are proved on its masks. It keeps the
+function and is of release 1.4's size and reach: at least 20 spares in at least
+five clusters, the likely places among them, with a flop, a MUX2, a ``buf_8``
+and a diode among the kinds, a new net of at least 800 um, and every new flop
+clocked from the leaf of a register beside it and linked into a chain.
+``flow/changes/rehearsal.patch`` copies registers into the second flops and
+drives their far loads from the copies, clones gates of the spare kinds beside
+their far loads, and ends the long net on a diode. Its sign-off
+(``signoff/metal_change.toml``) proves the changed layout equivalent to the
+base's synthesized netlist, since the function is unchanged.
 
 The replacement-off change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 has the replacement-off bit in ``rtl/``. This section keeps how
+release 1.4 made it on release 1.3's base on metal alone, since its findings
+set the clusters above.
 
 Release 1.4 adds ``CONTROL[10]`` (``replace_off``) to release 1.3 on metal
 only. With the bit in force for its span, a flagged integral leaves as computed
 and keeps its flag, and status word 527 carries the bit in bit 7 (Interface of
 the spectral kurtosis RFI flagger, sections *Registers* and *Status words*).
-The RTL in ``rtl/`` stays release 1.3's, so that ``make`` rebuilds the base
-layers from it, and the change to the RTL is the patch
-``eco/replace_off/rtl.patch``, which ``make eco-rtl`` applies to a copy in
-``build/eco/replace_off/rtl``. ``make eco-synth`` synthesizes that copy with
-the base's settings. Its netlist is the reference of the change: the bench
-runs on it, and sign-off proves the changed layout equivalent to it.
+In release 1.4 the RTL in ``rtl/`` stayed release 1.3's, so that ``make``
+rebuilt the base layers from it, and the change to the RTL was the patch
+``eco/replace_off/rtl.patch``, applied to a copy and synthesized with the
+base's settings. That netlist was the reference of the change: the bench ran
+on it, and sign-off proved the changed layout equivalent to it. Release 2.0's
+``rtl/`` is that copy, the patch applied and nothing else. Release 1.4 builds
+from its own commit (see the README).
 
 The bit follows the output shift through the same registers, one more of
 each, and resynthesis gives exactly six new registers against the base's
