@@ -6,6 +6,7 @@ import os
 import re
 import sys
 
+import odb
 from openroad import Design, Tech
 
 KINDS = {
@@ -19,7 +20,14 @@ KINDS = {
     "buf": "sg13g2_buf_8",
     "delay": "sg13g2_dlygate4sd3_1",
 }
+CHANGE_KINDS = {"flop_b": "sg13g2_sdfrbpq_1", "mux2_b": "sg13g2_mux2_1", "buf_b": "sg13g2_buf_8"}
+EXTRA_KINDS = {"diode": "sg13g2_antennanp", "const_high": "sg13g2_tiehi", "const_low": "sg13g2_tielo"}
+TIES = {"tie_low_0": "sg13g2_tielo", "tie_high_0": "sg13g2_tiehi", "tie_low_1": "sg13g2_tielo"}
+CHANGE_TIES = {"tie_low_2": "sg13g2_tielo"}
+FLOP_KINDS = ("flop", "flop_b")
+COVER = "register cover"
 TIE_MASTERS = {"tie_low": "sg13g2_tielo", "tie_high": "sg13g2_tiehi"}
+DIODE_TYPE = "CORE_ANTENNACELL"
 SHARE_MIN = 0.015
 SHARE_MAX = 0.03
 REACH = 150.0
@@ -32,6 +40,8 @@ SUPPLY = ("POWER", "GROUND")
 SPARE_NAME = re.compile(r"^spare_(c\d+)_(\w+?)$")
 TIE_KIND = re.compile(r"^(tie_low|tie_high)_\d+$")
 LISTED = 10
+PIN_LINES = 25
+BIN = 4.0
 
 
 class Report:
@@ -229,28 +239,42 @@ def scan_sinks(net, spares, scan_flops):
 def read_spares(block):
     spares = {}
     ties = {}
+    extras = {}
     for inst in block.getInsts():
         match = SPARE_NAME.match(inst.getName())
         if not match:
             continue
         cluster, kind = match.groups()
-        if kind in KINDS:
-            spares[inst.getName()] = {"inst": inst, "cluster": cluster, "kind": kind}
-        elif TIE_KIND.match(kind):
-            ties[inst.getName()] = {"inst": inst, "cluster": cluster, "kind": kind}
+        entry = {"inst": inst, "cluster": cluster, "kind": kind}
+        if TIE_KIND.match(kind):
+            ties[inst.getName()] = entry
+        elif kind in EXTRA_KINDS:
+            extras[inst.getName()] = entry
+        else:
+            spares[inst.getName()] = entry
 
     # A spare is in use once any pin is on a net other than its own cluster's tie nets. An output
     # left open and an input left open do not count; the tie check reports the open input.
+    tie_nets = cluster_tie_nets(ties)
+    for entry in spares.values():
+        own = tie_nets.get(entry["cluster"], set())
+        entry["used"] = [iterm for iterm in entry["inst"].getITerms() if iterm.getSigType() not in SUPPLY
+                         and iterm.getNet() is not None and iterm.getNet().getName() not in own]
+
+    # The diode and the constant cells are free while their one signal pin is open.
+    for entry in extras.values():
+        entry["used"] = [iterm for iterm in entry["inst"].getITerms()
+                         if iterm.getSigType() not in SUPPLY and iterm.getNet() is not None]
+    return spares, ties, extras
+
+
+def cluster_tie_nets(ties):
     tie_nets = {}
     for entry in ties.values():
         for output in signal_pins(entry["inst"], "OUTPUT"):
             if output.getNet() is not None:
                 tie_nets.setdefault(entry["cluster"], set()).add(output.getNet().getName())
-    for entry in spares.values():
-        own = tie_nets.get(entry["cluster"], set())
-        entry["used"] = [iterm for iterm in entry["inst"].getITerms() if iterm.getSigType() not in SUPPLY
-                         and iterm.getNet() is not None and iterm.getNet().getName() not in own]
-    return spares, ties
+    return tie_nets
 
 
 def tied(net):
@@ -263,7 +287,12 @@ def tied(net):
     return None
 
 
-def check_used(report, spares):
+def constant_net(net, extras):
+    """Nets driven by a constant cell of the spares, which a change may use as a logic level."""
+    return any(driver.getInst().getName() in extras for driver in drivers(net))
+
+
+def check_used(report, spares, extras):
     faults = []
     used = [name for name, entry in sorted(spares.items()) if entry["used"]]
     for name in used:
@@ -271,17 +300,17 @@ def check_used(report, spares):
             net = iterm.getNet()
             if net is None:
                 faults.append("%s unconnected" % pin_name(iterm))
-            elif tied(net):
+            elif tied(net) and not constant_net(net, extras):
                 faults.append("%s on %s" % (pin_name(iterm), tied(net)))
             elif not drivers(net) and not net.getBTerms():
                 faults.append("%s on undriven net %s" % (pin_name(iterm), net.getName()))
     report.check("used", not faults,
-                 "every input of %d used spares on a driven net of the change, none tied%s"
-                 % (len(used), ("; " + "; ".join(faults[:LISTED])) if faults else ""))
+                 "every input of %d used spares on a driven net of the change, none tied but to a constant "
+                 "cell of the spares%s" % (len(used), ("; " + "; ".join(faults[:LISTED])) if faults else ""))
 
 
 def check_used_flops(report, block, spares, leaves, scan_flops):
-    flops = [name for name, entry in sorted(spares.items()) if entry["used"] and entry["kind"] == "flop"]
+    flops = [name for name, entry in sorted(spares.items()) if entry["used"] and entry["kind"] in FLOP_KINDS]
     faults = []
     for name in flops:
         clock = spares[name]["inst"].findITerm("CLK").getNet()
@@ -317,43 +346,75 @@ def check_used_flops(report, block, spares, leaves, scan_flops):
                     ("; " + "; ".join(links)) if links else ""))
 
 
-def check_clusters(report, spares, ties, clusters, sites):
+def required_kinds(reason):
+    kinds = {**KINDS, **EXTRA_KINDS, **TIES}
+    if reason != COVER:
+        kinds.update({**CHANGE_KINDS, **CHANGE_TIES})
+    return kinds
+
+
+def check_clusters(report, spares, ties, extras, sites):
     faults = []
-    for cluster, members in sorted(clusters.items()):
-        kinds = {entry["kind"]: entry["inst"].getMaster().getName() for entry in members}
-        missing = [kind for kind in KINDS if kind not in kinds]
-        wrong = ["%s is %s" % (kind, kinds[kind]) for kind in KINDS if kind in kinds and kinds[kind] != KINDS[kind]]
-        if missing:
-            faults.append("%s lacks %s" % (cluster, " ".join(missing)))
-        faults.extend("%s %s" % (cluster, text) for text in wrong)
+    present = {**spares, **ties, **extras}
+    content = {}
+    for entry in present.values():
+        content.setdefault(entry["cluster"], {})[entry["kind"]] = entry["inst"]
+
+    # Kinds and masters of each cluster, as the plan lists them or else the minimum set
+    if sites is not None:
+        expected = {cluster["name"]: {cell["kind"]: cell["master"] for cell in cluster["cells"]}
+                    for cluster in sites["clusters"]}
+        reasons = {cluster["name"]: cluster["reason"] for cluster in sites["clusters"]}
+    else:
+        reasons = {cluster: COVER if not set(CHANGE_KINDS) & set(kinds) else "change"
+                   for cluster, kinds in content.items()}
+        expected = {cluster: required_kinds(reason) for cluster, reason in reasons.items()}
+        unknown = sorted(name for name, entry in present.items() if entry["kind"] not in required_kinds("change"))
+        if unknown:
+            faults.append("%d cells of no known kind: %s" % (len(unknown), shown(unknown)))
+    lacking = {}
+    for cluster, kinds in expected.items():
+        for kind in required_kinds(reasons[cluster]):
+            if kind not in kinds:
+                lacking.setdefault(kind, []).append(cluster)
+    for kind, names in sorted(lacking.items()):
+        faults.append("the plan has no %s in %d of %d clusters (%s)" % (kind, len(names), len(expected), shown(names)))
+
+    missing = {}
+    for cluster, kinds in sorted(expected.items()):
+        if cluster not in content:
+            faults.append("%s of the plan (%s) is missing" % (cluster, reasons[cluster]))
+            continue
+        for kind, master in kinds.items():
+            inst = content[cluster].get(kind)
+            if inst is None:
+                missing.setdefault(kind, []).append(cluster)
+            elif inst.getMaster().getName() != master:
+                faults.append("%s is %s, planned %s" % (inst.getName(), inst.getMaster().getName(), master))
+    for kind, names in sorted(missing.items()):
+        faults.append("%s missing in %d of %d clusters (%s)" % (kind, len(names), len(expected), shown(names)))
     for name, entry in ties.items():
         master = entry["inst"].getMaster().getName()
-        expected = TIE_MASTERS[TIE_KIND.match(entry["kind"]).group(1)]
-        if master != expected:
+        expected_master = TIE_MASTERS[TIE_KIND.match(entry["kind"]).group(1)]
+        if master != expected_master:
             faults.append("%s is %s" % (name, master))
 
     # Cluster names are numbered from c00 without gaps, so a lost cluster shows.
-    numbers = sorted(int(name[1:]) for name in clusters)
+    numbers = sorted(int(name[1:]) for name in content)
     gaps = sorted(set(range(max(numbers, default=-1) + 1)) - set(numbers))
     if gaps:
         faults.append("numbering has gaps at %s" % " ".join("c%02d" % number for number in gaps))
 
-    # Clusters and cells against the placement plan
+    # Sites against the placement plan
     if sites is not None:
-        present = {**{name: entry["inst"] for name, entry in spares.items()},
-                   **{name: entry["inst"] for name, entry in ties.items()}}
         planned = set()
         moved = []
         for cluster in sites["clusters"]:
-            if cluster["name"] not in clusters:
-                faults.append("%s of the plan (%s) is missing" % (cluster["name"], cluster["reason"]))
             for cell in cluster["cells"]:
                 name = "spare_%s_%s" % (cluster["name"], cell["kind"])
                 planned.add(name)
-                inst = present.get(name)
+                inst = present[name]["inst"] if name in present else None
                 if inst is None:
-                    if cluster["name"] in clusters:
-                        faults.append("%s of the plan is missing" % name)
                     continue
                 if tuple(inst.getLocation()) != (cell["x"], cell["y"]) or inst.getOrient() != cell["orient"]:
                     moved.append(name)
@@ -362,19 +423,59 @@ def check_clusters(report, spares, ties, clusters, sites):
             faults.append("%d cells off their planned site: %s" % (len(moved), shown(moved)))
         if extra:
             faults.append("%d cells not in the plan: %s" % (len(extra), shown(extra)))
-        plan_text = ", %d in the plan" % len(sites["clusters"])
+        changes = sum(1 for reason in reasons.values() if reason != COVER)
+        plan_text = ", %d in the plan (%d for a likely change)" % (len(sites["clusters"]), changes)
     else:
         plan_text = ", no plan given"
-    report.check("clusters", not faults and clusters,
-                 "%d clusters%s, each with %s%s" % (len(clusters), plan_text, " ".join(KINDS),
-                                                    ("; " + "; ".join(faults[:LISTED])) if faults else ""))
+    report.check("clusters", not faults and content,
+                 "%d clusters%s, content as planned, at least %s in each and also %s in a change cluster%s"
+                 % (len(content), plan_text, " ".join(required_kinds(COVER)), " ".join({**CHANGE_KINDS, **CHANGE_TIES}),
+                    ("; " + "; ".join(faults[:LISTED])) if faults else ""))
+
+
+def extra_states(extras, ties):
+    """Free, used, or tied when the pin sits on a tie net of its cluster or a supply net"""
+    tie_nets = cluster_tie_nets(ties)
+    states = {}
+    for entry in extras.values():
+        nets = [iterm.getNet() for iterm in entry["used"]]
+        if not nets:
+            state = "free"
+        elif any(net.getName() in tie_nets.get(entry["cluster"], set()) or net.isSpecial() for net in nets):
+            state = "tied"
+        else:
+            state = "used"
+        states.setdefault(entry["cluster"], {})[entry["kind"]] = state
+    return states
+
+
+def check_extras(report, states, clusters):
+    for check, kinds in (("diodes", ("diode",)), ("constants", ("const_high", "const_low"))):
+        faults = []
+        counts = []
+        for kind in kinds:
+            found = [states.get(cluster, {}).get(kind) for cluster in clusters]
+            absent = [cluster for cluster in clusters if kind not in states.get(cluster, {})]
+            tied = [cluster for cluster in clusters if states.get(cluster, {}).get(kind) == "tied"]
+            counts.append("%s in %d of %d clusters, %d free, %d used" % (
+                kind, len(clusters) - len(absent), len(clusters), found.count("free"), found.count("used")))
+            if absent:
+                faults.append("no %s in %d of %d clusters (%s)" % (kind, len(absent), len(clusters), shown(absent)))
+            if tied:
+                faults.append("%s on a tie or supply net in %s" % (kind, shown(tied)))
+        report.check(check, not faults and clusters,
+                     "%s; free means the pin is on no net%s"
+                     % (", ".join(counts), ("; " + "; ".join(faults)) if faults else ""))
 
 
 def check_ties(report, spares, ties, sites):
+    # A cluster of the plan may list its own ties, else the plan's ties hold for every cluster.
     planned = {}
     if sites is not None:
-        for tie, held in sites["ties"].items():
-            planned.update({(kind, pin): tie for kind, pin in held})
+        for cluster in sites["clusters"]:
+            held = planned.setdefault(cluster["name"], {})
+            for tie, pins in cluster.get("ties", sites.get("ties", {})).items():
+                held.update({(kind, pin): tie for kind, pin in pins})
     faults = []
     for name, entry in sorted(spares.items()):
         if entry["used"]:
@@ -392,8 +493,10 @@ def check_ties(report, spares, ties, sites):
             owner = drivers(net)[0].getInst().getName() if len(sources) == 1 and drivers(net) else None
             if owner not in ties or ties[owner]["cluster"] != entry["cluster"]:
                 faults.append("%s/%s on %s driven by %s" % (name, pin, net.getName(), " ".join(sources) or "nothing"))
-            elif planned and planned.get((entry["kind"], pin)) != ties[owner]["kind"]:
-                faults.append("%s/%s held by %s, planned %s" % (name, pin, owner, planned.get((entry["kind"], pin))))
+            elif sites is not None:
+                planned_tie = planned.get(entry["cluster"], {}).get((entry["kind"], pin), "no tie")
+                if planned_tie != ties[owner]["kind"]:
+                    faults.append("%s/%s held by %s, planned %s" % (name, pin, owner, planned_tie))
 
     # Tie fanout, and no load outside the tie's own cluster
     worst = 0
@@ -418,13 +521,13 @@ def check_ties(report, spares, ties, sites):
                                      ("; " + "; ".join(faults[:LISTED])) if faults else ""))
 
 
-def check_scan_and_clock(report, block, spares, ties, port):
+def check_scan_and_clock(report, block, spares, ties, extras, port):
     scan = scan_network(block, set(spares))
     faults = []
     for name, entry in sorted(spares.items()):
         # A used spare may read a register whose output also feeds the next scan input, so only its
         # outputs are held to the scan rule. A used flop belongs on a chain, which the chain check follows.
-        if entry["used"] and entry["kind"] == "flop":
+        if entry["used"] and entry["kind"] in FLOP_KINDS:
             continue
         pins = signal_pins(entry["inst"], "OUTPUT") if entry["used"] else entry["inst"].getITerms()
         for iterm in pins:
@@ -448,10 +551,12 @@ def check_scan_and_clock(report, block, spares, ties, port):
         if clock_pin is None or clock_pin.getNet() is None or clock_pin.getNet().getName() not in nets:
             stray.append(inst.getName())
     faults = ["registers clocked outside the traced network: %s" % shown(stray)] if stray else []
-    for name, entry in sorted({**spares, **ties}.items()):
+    # A used diode may sit on a clock net for antenna repair.
+    free_extras = {name: entry for name, entry in extras.items() if not entry["used"]}
+    for name, entry in sorted({**spares, **ties, **free_extras}.items()):
         for iterm in entry["inst"].getITerms():
             net = iterm.getNet()
-            if entry.get("used") and entry["kind"] == "flop" and iterm.getMTerm().getName() == "CLK":
+            if entry.get("used") and entry["kind"] in FLOP_KINDS and iterm.getMTerm().getName() == "CLK":
                 continue
             if net is not None and iterm.getSigType() not in SUPPLY and net.getName() in nets:
                 faults.append("%s on clock net %s" % (pin_name(iterm), net.getName()))
@@ -462,6 +567,323 @@ def check_scan_and_clock(report, block, spares, ties, port):
                     ", also %s" % shown(sinks["other"]) if sinks["other"] else "",
                     ("; " + "; ".join(faults[:LISTED])) if faults else ""))
     return leaves
+
+
+class ShapeBins:
+    """Shapes by layer in square bins, kept only in the bins about the spare cells."""
+
+    def __init__(self, size):
+        self.size = size
+        self.wanted = set()
+        self.bins = {}
+
+    def keys(self, x_min, y_min, x_max, y_max):
+        return [(column, row) for column in range(x_min // self.size, x_max // self.size + 1)
+                for row in range(y_min // self.size, y_max // self.size + 1)]
+
+    def want(self, x_min, y_min, x_max, y_max):
+        self.wanted.update(self.keys(x_min, y_min, x_max, y_max))
+
+    def touches(self, x_min, y_min, x_max, y_max):
+        return any(key in self.wanted for key in self.keys(x_min, y_min, x_max, y_max))
+
+    def add(self, layer, x_min, y_min, x_max, y_max, owner):
+        columns = x_max // self.size - x_min // self.size + 1
+        rows = y_max // self.size - y_min // self.size + 1
+        if columns * rows > len(self.wanted):
+            keys = [(column, row) for column, row in self.wanted
+                    if x_min // self.size <= column <= x_max // self.size
+                    and y_min // self.size <= row <= y_max // self.size]
+        else:
+            keys = [key for key in self.keys(x_min, y_min, x_max, y_max) if key in self.wanted]
+        shape = (x_min, y_min, x_max, y_max, owner)
+        for key in keys:
+            self.bins.setdefault(layer, {}).setdefault(key, []).append(shape)
+
+    def other(self, layer, box, space, own):
+        """The first owner other than own with a shape closer than space to the box"""
+        x_min, y_min, x_max, y_max = box
+        bins = self.bins.get(layer, {})
+        for key in self.keys(x_min - space, y_min - space, x_max + space, y_max + space):
+            for shape_x_min, shape_y_min, shape_x_max, shape_y_max, owner in bins.get(key, ()):
+                if owner == own:
+                    continue
+                dx = max(shape_x_min - x_max, x_min - shape_x_max, 0)
+                dy = max(shape_y_min - y_max, y_min - shape_y_max, 0)
+                if dx * dx + dy * dy < space * space:
+                    return owner
+        return None
+
+    def covers(self, layer, box):
+        """Whether one shape holds the whole box"""
+        x_min, y_min, x_max, y_max = box
+        for key in self.keys(x_min, y_min, x_min, y_min):
+            for shape in self.bins.get(layer, {}).get(key, ()):
+                if shape[0] <= x_min and shape[1] <= y_min and x_max <= shape[2] and y_max <= shape[3]:
+                    return True
+        return False
+
+    def count(self):
+        return len({id(shape) for layer in self.bins.values() for shapes in layer.values() for shape in shapes})
+
+
+def transformed(transform, box):
+    low = odb.Point(box.xMin(), box.yMin())
+    high = odb.Point(box.xMax(), box.yMax())
+    transform.apply(low)
+    transform.apply(high)
+    return (min(low.x(), high.x()), min(low.y(), high.y()), max(low.x(), high.x()), max(low.y(), high.y()))
+
+
+def wire_shapes(wire):
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            yield shape.shape
+
+
+def add_via(bins, layers, via, origin, owner):
+    x, y = origin
+    for box in via.getBoxes():
+        layer = box.getTechLayer()
+        if layer is not None and layer.getName() in layers:
+            bins.add(layer.getName(), x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax(), owner)
+
+
+def index_shapes(block, bins, layers):
+    """Routed and special wires, pins and cell metal about the spares. Returns the count of routed signal nets."""
+    routed = 0
+    for net in block.getNets():
+        name = net.getName()
+        wire = net.getWire()
+        if wire is not None and not wire.isGlobalWire():
+            shapes = 0
+            for shape in wire_shapes(wire):
+                shapes += 1
+                if shape.isVia():
+                    add_via(bins, layers, shape.getTechVia() or shape.getVia(), shape.getViaXY(), name)
+                elif shape.getTechLayer().getName() in layers:
+                    bins.add(shape.getTechLayer().getName(),
+                             shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), name)
+            if shapes and not net.isSpecial() and net.getSigType() not in SUPPLY:
+                routed += 1
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if box.isVia():
+                    add_via(bins, layers, box.getTechVia() or box.getBlockVia(), box.getViaXY(), name)
+                elif box.getTechLayer().getName() in layers:
+                    bins.add(box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), name)
+
+    # Pins carry their net's name, an open pin its own; cell obstructions belong to no net.
+    for inst in block.getInsts():
+        box = inst.getBBox()
+        if not bins.touches(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
+            continue
+        for iterm in inst.getITerms():
+            owner = iterm.getNet().getName() if iterm.getNet() is not None else "pin " + pin_name(iterm)
+            for layer, rect in iterm.getGeometries():
+                if layer.getName() in layers:
+                    bins.add(layer.getName(), rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax(), owner)
+        transform = inst.getTransform()
+        for obstruction in inst.getMaster().getObstructions():
+            layer = obstruction.getTechLayer()
+            if layer is not None and layer.getName() in layers:
+                bins.add(layer.getName(), *transformed(transform, obstruction), "cell " + inst.getName())
+    for bterm in block.getBTerms():
+        owner = bterm.getNet().getName() if bterm.getNet() is not None else "port " + bterm.getName()
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                layer = box.getTechLayer()
+                if layer is not None and layer.getName() in layers:
+                    bins.add(layer.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), owner)
+    return routed
+
+
+def access_vias(tech, lower, cut, upper):
+    """Single-cut default vias from the pin layer, those with the smallest enclosures"""
+    vias = []
+    for via in tech.getVias():
+        if (not via.isDefault() or via.getBottomLayer().getName() != lower
+                or via.getTopLayer().getName() != upper):
+            continue
+        boxes = [(box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                 for box in via.getBoxes()]
+        if sum(1 for box in boxes if box[0] == cut) != 1:
+            continue
+        size = sum((box[3] - box[1]) * (box[4] - box[2]) for box in boxes if box[0] != cut)
+        vias.append((size, via.getName(), boxes))
+    smallest = min((size for size, _, _ in vias), default=None)
+    return [(name, boxes) for size, name, boxes in vias if size == smallest]
+
+
+def on_tracks(patterns, low, high):
+    positions = []
+    for origin, count, step in patterns:
+        first = max(0, -((origin - low) // step))
+        last = min(count - 1, (high - origin) // step)
+        positions.extend(origin + index * step for index in range(first, last + 1))
+    return positions
+
+
+def measure_access(block, spares, extras, ties):
+    """Free access points of every signal pin of the spare, diode and constant cells, printed by kind"""
+    tech = block.getDataBase().getTech()
+    lower = next((layer for layer in tech.getLayers()
+                  if layer.getType() == "ROUTING" and layer.getRoutingLevel() == 1), None)
+    cut = lower.getUpperLayer() if lower is not None else None
+    upper = cut.getUpperLayer() if cut is not None else None
+    if upper is None:
+        return {"error": "no first cut and routing layer above the pin layer in the tech"}
+    layers = {layer.getName(): layer.getSpacing() for layer in (lower, cut, upper)}
+    vias = access_vias(tech, lower.getName(), cut.getName(), upper.getName())
+    if not vias:
+        return {"error": "no single-cut default via from %s to %s" % (lower.getName(), upper.getName())}
+    grids = {}
+    for layer, axis in ((upper, "x"), (lower, "y")):
+        grid = block.findTrackGrid(layer)
+        if grid is None:
+            return {"error": "no track grid on %s" % layer.getName()}
+        grids[axis] = ([grid.getGridPatternX(index) for index in range(grid.getNumGridPatternsX())] if axis == "x" else
+                       [grid.getGridPatternY(index) for index in range(grid.getNumGridPatternsY())])
+
+    # Bins about every spare cell, one micron beyond it, hold the shapes that can touch a via on its pins.
+    units = block.getDbUnitsPerMicron()
+    bins = ShapeBins(int(BIN * units))
+    cells = {**spares, **extras}
+    for entry in cells.values():
+        box = entry["inst"].getBBox()
+        bins.want(box.xMin() - units, box.yMin() - units, box.xMax() + units, box.yMax() + units)
+    routed = index_shapes(block, bins, layers)
+    result = {"routed": routed, "vias": [name for name, _ in vias], "layers": layers, "shapes": bins.count(),
+              "kinds": {}, "blocked": [], "router": 0, "router_pins": 0, "pins": 0}
+
+    # Open pins under a routing obstruction, which blocks no access point, and under other nets' wires
+    obstructions = ShapeBins(bins.size)
+    obstructions.wanted = bins.wanted
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        if box.getTechLayer() is not None and box.getTechLayer().getName() == upper.getName():
+            obstructions.add(upper.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "obstruction")
+    open_pins = 0
+    covered = 0
+    crossed = 0
+    for entry in cells.values():
+        for iterm in entry["inst"].getITerms():
+            if iterm.getSigType() in SUPPLY or iterm.getNet() is not None:
+                continue
+            rects = [(rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+                     for layer, rect in iterm.getGeometries() if layer.getName() == lower.getName()]
+            open_pins += 1
+            covered += bool(rects) and all(obstructions.covers(upper.getName(), rect) for rect in rects)
+            crossed += any(bins.other(upper.getName(), rect, 1, "pin " + pin_name(iterm)) for rect in rects)
+    print()
+    print("open pins: %d, %d under a %s obstruction, %d with another net's %s over them" % (
+        open_pins, covered, upper.getName(), crossed, upper.getName()))
+    if not routed:
+        return result
+
+    # An access point is a default single-cut Via1, in any of its smallest forms, centred on one of the
+    # pin's Metal1 rectangles at a crossing of a Metal2 track (x) with a Metal1 track or the rectangle's
+    # middle (y), or at the rectangle's centre. It is free when its cut and both enclosures keep their
+    # layer's minimum spacing from every wire, via, pin and cell obstruction of another net or of no
+    # net. Routing obstructions do not count. The router's preferred access points of a connected pin
+    # are tried first.
+    tie_nets = cluster_tie_nets(ties)
+    for name, entry in sorted(cells.items()):
+        inst = entry["inst"]
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in SUPPLY:
+                continue
+            net = iterm.getNet()
+            own = net.getName() if net is not None else "pin " + pin_name(iterm)
+            if net is None:
+                state = "open"
+            elif net.getName() in tie_nets.get(entry["cluster"], set()):
+                state = "tied"
+            else:
+                state = "on a net"
+            rects = [(rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+                     for layer, rect in iterm.getGeometries() if layer.getName() == lower.getName()]
+            points = []
+            for x_min, y_min, x_max, y_max in rects:
+                middle = ((x_min + x_max) // 2, (y_min + y_max) // 2)
+                rows = on_tracks(grids["y"], y_min, y_max) + [middle[1]]
+                points += [(x, y, False) for x in on_tracks(grids["x"], x_min, x_max) for y in rows]
+                points.append((middle[0], middle[1], False))
+            # The router keeps an access point as an offset from the cell's origin, already in the
+            # cell's orientation, so it is shifted and not transformed.
+            preferred = []
+            if net is not None:
+                origin_x, origin_y = inst.getLocation()
+                for access in iterm.getPrefAccessPoints():
+                    if access.getLayer() is not None and access.getLayer().getName() == lower.getName():
+                        offset_x, offset_y = access.getPoint()
+                        preferred.append((origin_x + offset_x, origin_y + offset_y, True))
+            result["router_pins"] += 1 if preferred else 0
+
+            tried = 0
+            free = None
+            near = {}
+            for x, y, router in preferred + list(dict.fromkeys(points)):
+                for _, boxes in vias:
+                    tried += 1
+                    hit = None
+                    for layer, x_min, y_min, x_max, y_max in boxes:
+                        hit = bins.other(layer, (x + x_min, y + y_min, x + x_max, y + y_max), layers[layer], own)
+                        if hit is not None:
+                            near[(layer, hit)] = near.get((layer, hit), 0) + 1
+                            break
+                    if hit is None:
+                        free = router
+                        break
+                if free is not None:
+                    break
+            counts = result["kinds"].setdefault(entry["kind"], [0, 0])
+            counts[1] += 1
+            result["pins"] += 1
+            if free is not None:
+                counts[0] += 1
+                result["router"] += 1 if free else 0
+            else:
+                nearest = sorted(near.items(), key=lambda item: -item[1])
+                result["blocked"].append((pin_name(iterm), state if state != "on a net" else "on " + net.getName(),
+                                          tried, ", ".join("%s %s" % (hit, layer) for (layer, hit), _ in nearest[:3])
+                                          + (" and %d more" % (len(nearest) - 3) if len(nearest) > 3 else "")))
+
+    print("access points: %s vias on %s, spacing %s" % (
+        " ".join(result["vias"]), lower.getName(),
+        ", ".join("%s %.2f um" % (layer, space / units) for layer, space in layers.items())))
+    print("pins with no free access point: %d of %d" % (len(result["blocked"]), result["pins"]))
+    for pin, state, tried, near in result["blocked"][:PIN_LINES]:
+        print("  %-26s %-8s %3d vias tried, near %s" % (pin, state, tried, near or "nothing, no Metal1 shape"))
+    if len(result["blocked"]) > PIN_LINES:
+        print("  and %d more pins" % (len(result["blocked"]) - PIN_LINES))
+    print("free/pins by kind: %s" % ", ".join("%s %d/%d" % (kind, free, total)
+                                              for kind, (free, total) in sorted(result["kinds"].items())))
+    return result
+
+
+def check_access(report, access):
+    if "error" in access:
+        report.check("access", False, access["error"])
+        return
+    if not access["routed"]:
+        report.note("access", "no detailed routes, access not judged")
+        return
+    blocked = access["blocked"]
+    states = {}
+    for _, state, _, _ in blocked:
+        key = state if state in ("open", "tied") else "on a net of a change"
+        states[key] = states.get(key, 0) + 1
+    report.check("access", not blocked and access["pins"],
+                 "%d of %d signal pins of spare, diode and constant cells with a free access point%s; %d of them "
+                 "free at the router's access point (%d pins have one), %d shapes of %d routed nets indexed"
+                 % (access["pins"] - len(blocked), access["pins"],
+                    " (none: %s)" % ", ".join("%d %s" % (count, state) for state, count in sorted(states.items()))
+                    if blocked else "", access["router"], access["router_pins"], access["shapes"], access["routed"]))
 
 
 def main():
@@ -492,29 +914,37 @@ def main():
         fail_now("database %s holds no block" % args.database)
     units = block.getDbUnitsPerMicron()
 
-    spares, ties = read_spares(block)
+    spares, ties, extras = read_spares(block)
     registers = [inst for inst in block.getInsts() if is_register(inst.getMaster()) and inst.getName() not in spares]
     if not spares:
         fail_now("no spare cells in %s" % args.database)
     if not registers:
         fail_now("no registers in %s" % args.database)
     clusters = {}
-    for entry in spares.values():
+    for entry in {**spares, **extras}.values():
         clusters.setdefault(entry["cluster"], []).append(entry)
+    if sites is not None:
+        for cluster in sites["clusters"]:
+            clusters.setdefault(cluster["name"], [])
     print("database %s" % args.database)
 
-    # Spares by kind
+    # Cells by kind
+    kinds = {**KINDS, **CHANGE_KINDS, **EXTRA_KINDS}
+    for entry in {**spares, **extras}.values():
+        kinds.setdefault(entry["kind"], "-")
     print()
-    print("%-6s %-22s %6s %5s" % ("kind", "master", "spares", "used"))
-    for kind, master in KINDS.items():
-        members = [entry for entry in spares.values() if entry["kind"] == kind]
-        print("%-6s %-22s %6d %5d" % (kind, master, len(members), sum(1 for entry in members if entry["used"])))
-    print("%-6s %-22s %6d %5s" % ("ties", "sg13g2_tielo, tiehi", len(ties), "-"))
+    print("%-10s %-22s %6s %5s" % ("kind", "master", "cells", "used"))
+    for kind, master in kinds.items():
+        members = [entry for entry in {**spares, **extras}.values() if entry["kind"] == kind]
+        print("%-10s %-22s %6d %5d" % (kind, master, len(members), sum(1 for entry in members if entry["used"])))
+    print("%-10s %-22s %6d %5s" % ("ties", "sg13g2_tielo, tiehi", len(ties), "-"))
 
     # Nearest cluster with a free spare flop for every register, used spare flops included
-    used_flops = [entry["inst"] for entry in spares.values() if entry["kind"] == "flop" and entry["used"]]
-    free_flops = {entry["cluster"]: centre(entry["inst"], units) for entry in spares.values()
-                  if entry["kind"] == "flop" and not entry["used"]}
+    used_flops = [entry["inst"] for entry in spares.values() if entry["kind"] in FLOP_KINDS and entry["used"]]
+    free_flops = {}
+    for entry in sorted(spares.values(), key=lambda entry: entry["kind"] != "flop"):
+        if entry["kind"] in FLOP_KINDS and not entry["used"]:
+            free_flops.setdefault(entry["cluster"], centre(entry["inst"], units))
     served = {cluster: [] for cluster in clusters}
     distances = []
     for inst in registers + used_flops:
@@ -524,28 +954,37 @@ def main():
             served[cluster].append(distance)
             distances.append((distance, inst.getName(), cluster))
 
-    # Spares by cluster
+    # Spares by cluster, with the state of the diode and the constant cells
     reasons = {cluster["name"]: cluster["reason"] for cluster in sites["clusters"]} if sites else {}
+    planned = ({cluster["name"]: [cell["kind"] for cell in cluster["cells"]] for cluster in sites["clusters"]}
+               if sites else {})
+    states = extra_states(extras, ties)
     print()
-    print("%-7s %8s %8s %-5s %9s %8s  %-20s %s" % ("cluster", "flop x", "flop y", "kinds", "registers", "farthest",
-                                                 "reason", "used spares"))
+    print("%-7s %8s %8s %-5s %9s %8s %-5s %-5s %-5s  %-20s %s" % (
+        "cluster", "flop x", "flop y", "kinds", "registers", "farthest", "diode", "high", "low", "reason",
+        "used cells"))
     for cluster, members in sorted(clusters.items()):
         flop = [entry for entry in members if entry["kind"] == "flop"]
         x, y = centre(flop[0]["inst"], units) if flop else (float("nan"), float("nan"))
+        logic = {entry["kind"] for entry in members if entry["kind"] not in EXTRA_KINDS}
+        expected = [kind for kind in planned.get(cluster, required_kinds(COVER))
+                    if kind in kinds and kind not in EXTRA_KINDS]
         used = ["%s (%s)" % (entry["kind"], connections(entry["inst"])) for entry in members if entry["used"]]
-        print("%-7s %8.1f %8.1f %d/%-3d %9d %8.1f  %-20s %s"
-              % (cluster, x, y, len({entry["kind"] for entry in members}), len(KINDS), len(served[cluster]),
-                 max(served[cluster], default=0.0), reasons.get(cluster, "-"), ", ".join(used) or "-"))
+        print("%-7s %8.1f %8.1f %2d/%-2d %9d %8.1f %-5s %-5s %-5s  %-20s %s"
+              % (cluster, x, y, len(logic), len(expected), len(served[cluster]), max(served[cluster], default=0.0),
+                 *(states.get(cluster, {}).get(kind, "none") for kind in EXTRA_KINDS),
+                 reasons.get(cluster, "-"), ", ".join(used) or "-"))
 
-    # Used spares and their nets
+    # Used cells and their nets
     used = [(name, entry) for name, entry in sorted(spares.items()) if entry["used"]]
+    used_extras = [(name, entry) for name, entry in sorted(extras.items()) if entry["used"]]
     print()
-    print("used spares: %d" % len(used))
-    for name, entry in used:
+    print("used spares: %d, used diode and constant cells: %d" % (len(used), len(used_extras)))
+    for name, entry in used + used_extras:
         pins = {io: " ".join("%s%s%s" % (iterm.getMTerm().getName(), arrow, iterm.getNet().getName() if iterm.getNet() else "open")
                              for iterm in signal_pins(entry["inst"], io)) for io, arrow in (("INPUT", "<"), ("OUTPUT", ">"))}
-        print("  %-16s %-22s inputs %s  outputs %s" % (name, entry["inst"].getMaster().getName(),
-                                                      pins["INPUT"], pins["OUTPUT"]))
+        print("  %-22s %-22s inputs %s  outputs %s" % (name, entry["inst"].getMaster().getName(),
+                                                      pins["INPUT"] or "-", pins["OUTPUT"] or "-"))
 
     # Registers out of reach of a free spare flop
     beyond = sorted((entry for entry in distances if entry[0] > args.reach), reverse=True)
@@ -553,23 +992,28 @@ def main():
     print("registers beyond %.0f um of a free spare flop: %d" % (args.reach, len(beyond)))
     for distance, name, cluster in beyond:
         print("  %-48s %7.1f um to %s" % (name, distance, cluster))
+
+    access = measure_access(block, spares, extras, ties)
     print()
 
     report = Report()
-    check_clusters(report, spares, ties, clusters, sites)
+    check_clusters(report, spares, ties, extras, sites)
+    check_extras(report, states, sorted(clusters))
 
+    # The diode and the constant cells are no logic spares. Tie and diode cells of the design stay
+    # out of the count as well.
     standard = 0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isBlock() or master.isFiller() or master.getType() in ("CORE_SPACER", "CORE_WELLTAP"):
+        if master.isBlock() or master.isFiller() or master.getType() in ("CORE_SPACER", "CORE_WELLTAP", DIODE_TYPE):
             continue
         if "decap" in master.getName() or master.getName() in TIE_MASTERS.values():
             continue
         standard += 1
     share = len(spares) / standard
     report.check("share", SHARE_MIN <= share <= SHARE_MAX,
-                 "%d spares in %d standard cells, %.2f%% (%.1f%% to %.1f%%; fill, tap, decap and tie cells not counted)"
-                 % (len(spares), standard, 100 * share, 100 * SHARE_MIN, 100 * SHARE_MAX))
+                 "%d spares in %d standard cells, %.2f%% (%.1f%% to %.1f%%; fill, tap, decap, tie and diode cells "
+                 "not counted)" % (len(spares), standard, 100 * share, 100 * SHARE_MIN, 100 * SHARE_MAX))
 
     # The reach is a rule of the base. Once spares are used it is a figure for the next change.
     if distances:
@@ -585,23 +1029,25 @@ def main():
         report.check("distance", False, "no free spare flop for %d registers" % len(registers + used_flops))
 
     check_ties(report, spares, ties, sites)
-    leaves = check_scan_and_clock(report, block, spares, ties, args.clock_port)
-    check_used(report, spares)
+    leaves = check_scan_and_clock(report, block, spares, ties, extras, args.clock_port)
+    check_used(report, spares, extras)
     scan_flops = {inst.getName() for inst in registers + used_flops}
     check_used_flops(report, block, spares, leaves, scan_flops)
+    check_access(report, access)
 
+    cells = {**spares, **ties, **extras}
     loose = []
-    for name, entry in sorted({**spares, **ties}.items()):
+    for name, entry in sorted(cells.items()):
         inst = entry["inst"]
         if not inst.isDoNotTouch() or inst.getPlacementStatus() not in HELD_STATES:
             loose.append("%s (%s%s)" % (name, inst.getPlacementStatus(), "" if inst.isDoNotTouch() else ", touchable"))
     report.check("fixed", not loose,
-                 "%d spare and tie cells dont_touch and %s%s" % (len(spares) + len(ties), " or ".join(HELD_STATES),
-                                                                  ("; not: " + shown(loose)) if loose else ""))
+                 "%d spare, diode, constant and tie cells dont_touch and %s%s"
+                 % (len(cells), " or ".join(HELD_STATES), ("; not: " + shown(loose)) if loose else ""))
 
     # Supply pins on the supply net of their kind
     unpowered = []
-    for name, entry in sorted({**spares, **ties}.items()):
+    for name, entry in sorted(cells.items()):
         for iterm in entry["inst"].getITerms():
             kind = iterm.getMTerm().getSigType()
             if kind in SUPPLY:
@@ -609,8 +1055,8 @@ def main():
                 if net is None or net.getSigType() != kind:
                     unpowered.append("%s/%s" % (name, iterm.getMTerm().getName()))
     report.check("supply", not unpowered,
-                 "every supply pin of the %d spare and tie cells on a supply net of its kind%s"
-                 % (len(spares) + len(ties), ("; not: " + shown(unpowered)) if unpowered else ""))
+                 "every supply pin of the %d spare, diode, constant and tie cells on a supply net of its kind%s"
+                 % (len(cells), ("; not: " + shown(unpowered)) if unpowered else ""))
     report.finish()
 
 
