@@ -7,7 +7,8 @@ import sys
 
 from openroad import Design, Tech
 
-KINDS = ["flop", "mux2", "nand2", "inv", "a21oi", "nor2", "xnor2", "buf", "delay"]
+KINDS = ["flop", "mux2", "nand2", "inv", "a21oi", "nor2", "xnor2", "buf", "delay", "flop_b", "mux2_b", "buf_b",
+         "diode", "const_high", "const_low"]
 SPARE_NAME = re.compile(r"^spare_(c\d+)_(%s)$" % "|".join(KINDS))
 
 
@@ -29,8 +30,10 @@ def main():
         if not match:
             continue
         cluster, kind = match.groups()
+        # A diode has no output; it is in use once its input is on a net.
+        direction = "INPUT" if kind == "diode" else "OUTPUT"
         used = any(iterm.getNet() is not None for iterm in inst.getITerms()
-                   if iterm.getSigType() not in ("POWER", "GROUND") and iterm.getMTerm().getIoType() == "OUTPUT")
+                   if iterm.getSigType() not in ("POWER", "GROUND") and iterm.getMTerm().getIoType() == direction)
         x, y = inst.getLocation()
         rows.append((cluster, KINDS.index(kind), [inst.getName(), kind, inst.getMaster().getName(), cluster,
                                                   "%.3f" % (x / units), "%.3f" % (y / units), inst.getOrient(),
@@ -46,7 +49,7 @@ def main():
         writer.writerow(["instance", "kind", "master", "cluster", "x", "y", "orientation", "state"])
         writer.writerows(row[2] for row in rows)
     used = sum(1 for row in rows if row[2][-1] == "used")
-    print("spare_list: %d spares in %d clusters, %d used, written to %s"
+    print("spare_list: %d cells (diodes and constant cells among them) in %d clusters, %d used, written to %s"
           % (len(rows), len({row[0] for row in rows}), used, args.output))
 
 
