@@ -312,8 +312,9 @@ def check_scan(report, block):
     # A spare flop that a change has put to use counts as a scan flop.
     def free_spare(inst):
         clock = inst.findITerm("CLK").getNet() if inst.findITerm("CLK") is not None else None
-        return (inst.getName().startswith("spare_") and clock is not None
-                and clock.getName().startswith(inst.getName().rsplit("_", 1)[0] + "_low_"))
+        cluster = re.match(r"^(spare_c\d+)_", inst.getName())
+        return (cluster is not None and clock is not None
+                and clock.getName().startswith(cluster.group(1) + "_low_"))
     spares = [inst for inst in block.getInsts() if inst.findITerm("SCD") is not None and free_spare(inst)]
     if spares:
         print("free spare flops: %d, not counted as scan flops" % len(spares))
