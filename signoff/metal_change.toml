@@ -15,8 +15,8 @@ gds = "build/flow/results/ihp-sg13g2/sk_flagger/metal_change/6_final.gds"
 [frozen]
 start = "build/flow/results/ihp-sg13g2/sk_flagger/base/6_final.odb"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["spare_c*_flop", "spare_c*_flop_b"]
-reason = "a spare flop taken into use joins the clock tree as a new sink, on the leaf that the change gives it"
+except = ["spare_c09_flop_b", "spare_c43_flop_b", "spare_c44_flop_b", "spare_c45_flop_b", "spare_c67_flop_b"]
+reason = "the rehearsal's five register copies are the second spare flops of the likely places, each a new clock sink on the leaf of the register that it copies"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
