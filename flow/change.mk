@@ -8,7 +8,7 @@ CHANGE_CONFIG = signoff/metal_change.toml
 CHANGE_HANDOFF = $(METAL_CHANGE_HANDOFF)
 CHANGE_CHECKS = $(BUILD)/checks/$(METAL_CHANGE)
 
-.PHONY: rehearsal rehearsal-signoff change-checks change-paths change-picture
+.PHONY: rehearsal rehearsal-signoff change-checks change-paths change-picture check-changed-nets
 
 # Only the changed nets, and those whose wires the router must move, are routed again
 # (METAL_CHANGE_ROUTE=nets). The hand-off gets the spare list of the changed database and the
@@ -41,7 +41,19 @@ CHANGE_CHECK_VARS = CHECKS_RESULTS=$(CHANGE_RESULTS) CHECKS_BUILD=$(CHANGE_CHECK
   BASE_GDS=$(FLOW_RESULTS)/6_final.gds CHANGED_GDS=$(CHANGE_RESULTS)/6_final.gds
 
 change-checks:
-	$(MAKE) -k $(OWN_CHECKS) check-base-layers change-paths $(CHANGE_CHECK_VARS)
+	$(MAKE) -k $(OWN_CHECKS) check-base-layers change-paths check-changed-nets $(CHANGE_CHECK_VARS)
+
+# Nets whose wires differ from the base's, by the routing of each net in the two databases'
+# DEF. A change that routes only its nets should move at most a tenth of what the whole-block
+# route of release 1.4 moved (7,453 nets).
+CHANGED_NETS_LIMIT = 750
+
+check-changed-nets:
+	mkdir -p $(CHANGE_CHECKS)
+	$(CHECKS_OPENROAD_PYTHON) scripts/changed_nets.py --base $(FLOW_RESULTS)/6_final.odb \
+	  --change $(CHANGE_RESULTS)/6_final.odb --build $(CHANGE_CHECKS)/nets --limit $(CHANGED_NETS_LIMIT) \
+	  > $(CHANGE_CHECKS)/nets.log 2>&1; status=$$?; grep -v "^\[INFO\|^\[WARNING ORD-0039" $(CHANGE_CHECKS)/nets.log; \
+	  grep -q "^CHANGED-NETS PASS" $(CHANGE_CHECKS)/nets.log || status=1; exit $$status
 
 # Worst slack through each net of the patch, setup at slow and hold at fast, func and shift,
 # from the sign-off run's parasitics. A negative slack fails the target.
