@@ -10,52 +10,37 @@ chains and one supply pair, and it is built flat on IHP SG13G2 at 115.5 MHz
 in *Interface of the spectral kurtosis RFI flagger*. These notes give what the
 chip needs to place, connect, power, clock, time and test the block.
 
-Release 1.4
+Release 2.0
 -----------
 
-Release 1.4 is release 1.3 with the replacement-off bit (``CONTROL[10]``, and bit 7 of status
-word 527), made by a metal-only change on release 1.3's routed database (*Metal-only change*,
-section The replacement-off change). Cells, their places, the pins, the outline, the supply
-pins and every layer other than metal and via are release 1.3's, so the sections on the
-outline, pins, blockages, reset and scan ports below hold as written. The metal and via
-layers were routed again, so the timing views, the parasitics, the power and the clock
-arrivals are the change's, and ``make eco-change`` writes them into
-``build/replace_off/handoff/``, with two more files: ``spares.csv`` of the changed database,
-where 26 spares are used, and ``changed_layers.csv``, the nine metal and via layers that the
-change alters with the area of the change on each, which are the masks to make again.
-
-The change uses 26 spares of clusters c13, c20, c29, c38, c51, c59, c64 and c72 (six flops,
-seven MUX2, three inverters, three NOR2, one AOI21 and six ``buf_8``), marked ``used`` in
-``spares.csv``; the other 658 stay free for a later change. The whole block was routed again,
-so every metal and via mask is made again, with these areas of difference against release
-1.3 (run r25): Metal1 20 um2, Via1 156 um2, Metal2 21,651 um2, Via2 1,182 um2, Metal3 44,209
-um2, Via3 139 um2, Metal4 10,696 um2, Via4 67 um2 and Metal5 7,041 um2. TopMetal1 and every layer below
-Metal1 are release 1.3's.
+Release 2.0 is a new base, built from the RTL with the replacement-off bit
+(``CONTROL[10]``, and bit 7 of status word 527) that release 1.4 made on metal.
+Its outline, die and core are release 1.3's (2394.72 x 1496.88 um), and so are
+the pin sides, layers and the power grid; the cells and wires are new, so the
+timing views, parasitics, power and clock arrivals are release 2.0's, and
+``make flow`` writes them into ``build/handoff/``. The sections below give
+release 1.3's figures (run r20) where release 2.0's are not named; the table
+gives the sign-off figures that changed (run r27).
 
 =============================================  ==================  ==================
-Figure (sign-off)                              Release 1.3 (r20)   Release 1.4 (r25)
+Figure (sign-off)                              Release 1.3 (r20)   Release 2.0 (r27)
 =============================================  ==================  ==================
-setup slack at slow, ``func``                  +0.693 ns           +0.822 ns
-hold slack at fast                             +0.054 ns           +0.067 ns
-total power on the workload, typical           48.74 mW            48.75 mW
-clock network power                            5.394 mW            5.397 mW
-static IR drop, VDD                            0.228% (2.73 mV)    0.227% (2.72 mV)
-register clock latency at slow (sign-off)      2.097 ns            2.091 ns
-register clock skew at slow (sign-off)         0.393 ns            0.372 ns
-port skew                                      0.132 ns            0.128 ns
-wire length                                    1.8490 m            1.8569 m
+setup slack at slow, ``func``                  +0.693 ns           +0.729 ns
+hold slack at fast                             +0.054 ns           +0.054 ns
+total power on the workload, typical           48.74 mW            48.55 mW
+clock network power (sign-off)                 \-                  5.168 mW
+static IR drop, VDD                            0.228% (2.73 mV)    0.190% (2.28 mV)
+register clock latency at slow (sign-off)      2.097 ns            2.110 ns
+register clock skew at slow (sign-off)         0.393 ns            0.295 ns
+port skew                                      0.132 ns            0.174 ns
+wire length                                    1.8490 m            1.8496 m
 scan flops on chains                           4,665               4,671
+instances after the ECO stage                  26,532              26,766
 =============================================  ==================  ==================
 
-The six new flops are linked into chains 0 (one), 3 (two), 4 (two) and 5 (one), each right
-after a register of its own clock leaf, so the chains now hold 584, 583, 583, 585, 585, 584, 583
-and 584 flops (chains 0 to 7), 4,671 in all, and a load takes 585 shift cycles.
-``make check-scan-shift`` shifted a pattern through every chain of the change's netlist without
-a wrong bit.
-
-Note that sign-off of release 1.4 is open on one item, the mutation check's draw over all
-modules, which a fault of the sign-off command costs (a proof that runs out of its fixed CPU
-limit, see ``signoff/pending``); the layout's checks, the antenna check among them, pass.
+The chains hold 583 or 584 flops each (4,671 in all), so a load takes 584
+shift cycles. Release 1.4 (commit ``1dba881``) stays buildable from its commit;
+its figures are in its README and the record of run r25.
 
 Release 1.3
 -----------
@@ -370,36 +355,46 @@ Spare cells
 -----------
 
 The block carries spare cells for a change after the base masks are made,
-which can then be made on metal alone. There are 76 clusters of nine spares
-each, 684 in all (2.66% of the standard cells in run r20), spread over both
-bands, with one more cluster at each of five likely places of a change. The
-plan's section Spare cells gives their content and how they were placed.
+which can then be made on metal alone. There are 75 clusters, 70 that keep
+every register within 150 um of a spare flop and one at each of five likely
+places of a change, with 690 spares in all (2.71% of the standard cells in run
+r27), and in every cluster a diode and two constant cells. The plan's section
+Spare cells gives their content and how they were placed.
 
-=========  ==========================  ===========================================
-Kind       Cell                        Input held by the cluster's
-=========  ==========================  ===========================================
-flop       ``sg13g2_sdfrbpq_1``        ``tie_low_0`` (D, SCD, SCE, CLK, RESET_B)
-mux2       ``sg13g2_mux2_1``           ``tie_low_0``
-nand2      ``sg13g2_nand2_1``          ``tie_high_0``
-inv        ``sg13g2_inv_1``            ``tie_high_0``
-a21oi      ``sg13g2_a21oi_1``          ``tie_high_0``
-nor2       ``sg13g2_nor2_1``           ``tie_low_1``
-xnor2      ``sg13g2_xnor2_1``          ``tie_low_1``
-buf        ``sg13g2_buf_8``            ``tie_low_1``
-delay      ``sg13g2_dlygate4sd3_1``    ``tie_low_1``
-=========  ==========================  ===========================================
+=============  ==========================  ===========================================
+Kind           Cell                        Input held by the cluster's
+=============  ==========================  ===========================================
+flop           ``sg13g2_sdfrbpq_1``        ``tie_low_0`` (D, SCD, SCE, CLK, RESET_B)
+mux2           ``sg13g2_mux2_1``           ``tie_low_0``
+nand2          ``sg13g2_nand2_1``          ``tie_high_0``
+inv            ``sg13g2_inv_1``            ``tie_high_0``
+a21oi          ``sg13g2_a21oi_1``          ``tie_high_0``
+nor2           ``sg13g2_nor2_1``           ``tie_low_1``
+xnor2          ``sg13g2_xnor2_1``          ``tie_low_1``
+buf            ``sg13g2_buf_8``            ``tie_low_1``
+delay          ``sg13g2_dlygate4sd3_1``    ``tie_low_1``
+diode          ``sg13g2_antennanp``        none, left unconnected
+const_high     ``sg13g2_tiehi``            none, output left unconnected
+const_low      ``sg13g2_tielo``            none, output left unconnected
+flop_b         ``sg13g2_sdfrbpq_1``        ``tie_low_2``, likely places only
+mux2_b         ``sg13g2_mux2_1``           ``tie_low_2``, likely places only
+buf_b          ``sg13g2_buf_8``            ``tie_low_1``, likely places only
+=============  ==========================  ===========================================
 
 A spare is named ``spare_cNN_KIND`` and its ties ``spare_cNN_tie_low_0``,
-``spare_cNN_tie_high_0`` and ``spare_cNN_tie_low_1``, which drive the nets
-``spare_cNN_low_0``, ``spare_cNN_high_0`` and ``spare_cNN_low_1``. Spare
-outputs are open. A free spare flop is held in reset with its clock low, so it
-never toggles, and it is on no scan chain. Every register lies within 145 um
-(Manhattan, cell centres) of a free spare flop in r20. Each leaf of the clock
-tree drives at most seven registers, so a spare flop can be clocked from the
-leaf of the register that it copies. ``make flow`` lists every spare in
+``spare_cNN_tie_high_0``, ``spare_cNN_tie_low_1`` and, at the likely places,
+``spare_cNN_tie_low_2``, which drive the nets ``spare_cNN_low_0`` and so on.
+Spare outputs are open, and each open pin lies under a Metal2 routing
+obstruction of the block's database, so that no wire of the base covers it;
+the obstructions are not drawn in the GDS or the LEF. A free spare flop is held
+in reset with its clock low, so it never toggles, and it is on no scan chain.
+Every register lies within 144.1 um (Manhattan, cell centres) of a free spare
+flop in r27. Each leaf of the clock tree drives at most seven registers, so a
+spare flop can be clocked from the leaf of the register that it copies.
+``make flow`` lists every spare, diode and constant cell in
 ``build/handoff/spares.csv`` (instance, kind, cell, cluster, lower-left corner
 in um, orientation, free or used), and ``make check-spares`` checks them on any
-database.
+database, every spare pin's free access point among its rules.
 
 Metal-only changes
 ------------------
@@ -407,12 +402,17 @@ Metal-only changes
 A change to a released block starts from that release's routed database and a
 patch file that names the spares to use and the connections to make and cut
 (``flow/changes/``). ``make metal-change PATCH=...`` applies it without
-placing, moving, adding or removing a cell, reroutes the changed nets, routes
-a net with an antenna fault again, with its long runs lifted two layers up, instead of adding a diode, and writes the final database, the GDS
-and the views of the change as a flow variant of its own. Sign-off then judges
-it with ``signoff/metal_change.toml``, whose ``[frozen]`` section holds the base
-layers, placement, pins and outline of the release. The README gives the
-steps, and the record of the rehearsal gives what a small change costs.
+placing, moving, adding or removing a cell, removes the obstructions over the
+pins that it connects, routes only the changed nets and those whose wires the
+router must move, mends an antenna fault by lifting the net's long runs two
+layers up (or by a diode that the patch connects), and writes the final
+database, the GDS and the views of the change as a flow variant of its own.
+Sign-off then judges it with ``signoff/metal_change.toml``, whose ``[frozen]``
+section holds the base layers, placement, pins and outline of the release.
+The rehearsal on release 2.0 (run r28) used 23 cells in 10 clusters, rerouted
+734 nets, and changed the nine metal and via masks by the areas in
+``build/metal_change/handoff/changed_layers.csv`` (3 um2 of Metal1 to
+4,687 um2 of Metal3); *Metal-only change* gives the steps.
 
 Views
 -----

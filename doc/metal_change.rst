@@ -8,31 +8,30 @@ cut, route the changed nets again and write the result as a flow variant of its 
 (``metal_change``). Every cell of the base, fill and spares included, keeps its master and
 place, and the sign-off configuration holds the result to that.
 
-Release 1.4 is such a change: the replacement-off bit (``CONTROL[10]``) on release 1.3's base
-layers, described below under *The replacement-off change*. The rehearsal of release 1.3, which
-kept the function, is described last.
+Release 1.4 made the replacement-off bit (``CONTROL[10]``) this way on release 1.3's base
+layers, described below under *The replacement-off change*. Release 2.0 has the bit in the RTL
+and clusters made for such changes (a free access point on every spare pin, a diode and two
+constant cells in each, a second flop, MUX2 and ``buf_8`` at the likely places), and its
+rehearsal, which keeps the function, is described last.
 
 Running a change
 ----------------
 
 .. code-block:: sh
 
-   make eco-change       # the replacement-off change of release 1.4
-   make eco-signoff      # its sign-off, signoff/replace_off.toml
-   make eco-checks       # the project's own checks on it
+   make rehearsal            # flow/changes/rehearsal.patch on the base's final database
+   make rehearsal-signoff    # its sign-off, signoff/metal_change.toml, and the own checks
 
-   make metal-change PATCH=flow/changes/rehearsal.patch     # any other patch
-   make signoff-metal-change
+   make metal-change PATCH=flow/changes/NAME.patch     # any other patch
 
-``make eco-change`` builds the base if it is not built, resynthesizes the changed RTL
-(``make eco-synth``), and runs ``make metal-change`` with ``eco/replace_off/layout.patch``,
-``METAL_CHANGE=replace_off`` and ``METAL_CHANGE_ROUTE=all``. ``make metal-change`` reads
-``build/flow/results/ihp-sg13g2/sk_flagger/base/6_final.odb``, runs
-``flow/metal_change.tcl`` and then the flow's own final report and GDS for the variant. The
-hand-off views (LEF, Liberty and SPEF by corner, netlist, SDC by mode and the GDS) go to
-``build/VARIANT/handoff``, and ``make eco-change`` adds the spare list of the changed
-database (``spares.csv``) and the layers that the change alters (``changed_layers.csv``). The run time, from the start of the script to the last view,
-is written to ``run_time.log`` in the variant's log folder.
+``make metal-change`` reads ``build/flow/results/ihp-sg13g2/sk_flagger/base/6_final.odb``,
+runs ``flow/metal_change.tcl`` and then the flow's own final reports (ORFS's and one for each
+mode) and the GDS for the variant. The hand-off views (LEF, Liberty and SPEF by corner,
+netlist, SDC by mode and the GDS) go to ``build/VARIANT/handoff``, and ``make rehearsal`` adds
+the spare list of the changed database (``spares.csv``) and the layers that the change alters
+(``changed_layers.csv``). The run time, from the start of the script to the last view, is
+written to ``run_time.log`` in the variant's log folder. ``flow/changes/rehearsal.py`` writes
+the rehearsal's patch from the base's final database; a real change is written by hand.
 
 Patch file
 ----------
@@ -74,26 +73,28 @@ Routing
 -------
 
 The changed nets lose their wires and get new global routes within
-``global_route -start_incremental`` and ``-end_incremental``. Two scopes of detailed
-routing follow, chosen with ``METAL_CHANGE_ROUTE``:
+``global_route -start_incremental`` and ``-end_incremental``. The Metal2 obstructions that
+the base keeps over the open spare pins are removed over the pins that the patch connects
+first. Two scopes of detailed routing follow, chosen with ``METAL_CHANGE_ROUTE``:
 
-* ``nets`` (the default, used by the rehearsal): only the changed nets are routed again,
-  and the router also rips up and redraws some wires of neighbouring nets (21 nets besides
-  the two changed ones in the first trial).
-* ``all`` (used by the replacement-off change): every signal net loses its wires after the
-  global route, and the detailed router routes the whole block again from the global
-  routes, as the flow's own detailed route does. With ``nets``, that change left thousands
-  of shorts and spacing faults at its used spares in every trial (run r22). The kept wires of
-  the neighbours covered the access points that the spares' pins needed once all six pins of
-  a flop and the pins of the cells beside it were in use, and the router did not repair them
-  in 64 iterations. A whole route took about ten minutes, as in the flow. The metal and via
-  masks are made again in either case, and the cells do not move.
+* ``nets`` (the default, used by the rehearsals): only the changed nets are routed again,
+  and the router rips up and redraws the wires of the neighbours that it must move.
+* ``all`` (used by release 1.4's change): every signal net loses its wires after the global
+  route, and the detailed router routes the whole block again, as the flow's own detailed
+  route does. On release 1.3's base, where the base's wires covered the open spare outputs,
+  ``nets`` left thousands of faults at the used spares (run r22), so that change routed the
+  whole block and made all nine metal and via masks again.
 
-When the router stops on a pin without an access point (DRT-1231), which happened twice with
-``nets``, the stage removes the wires of every net within 1 um of that cell, up to Metal3, and
-routes again, up to three times.
+On release 2.0's base the keep-outs leave every spare pin an access point, and ``nets``
+routed the rehearsal's 92 nets from about 6,000 faults after the first pass to none in five
+iterations (run r26). When the router stops on a pin without an access point (DRT-1231), the
+stage removes the wires of every net within 1 um of that cell, up to Metal3, and routes
+again, up to five times. On release 2.0's base that round left thousands of faults that no
+iteration reduced (r26, on the output of a cell that drove a clone's input), so a patch that
+meets DRT-1231 should take its signal from another pin rather than rely on the round.
 
-Nothing may be placed, so antenna faults are repaired by routing only.
+Nothing may be placed, so antenna faults are repaired by routing, or by a cluster's diode
+that the patch connects to the net.
 ``repair_antennas -jumper_only`` inserts jumpers only while no net of the block has detailed
 wires, so it works with ``all`` (with a margin of 30%) and merely checks the new global routes
 with ``nets``. After the detailed route, each net over the antenna ratio is first routed
@@ -125,28 +126,29 @@ cell pin of that net instead.
 Sign-off
 --------
 
-Both configurations include the block's locked limits and have the block's macros, modes,
-inserted scan and crossings. Their ``[frozen]`` tables start from the base's final database
-and keep ``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and
-``outline``. A spare flop that is taken into use becomes a new clock sink, so it is excepted by
-name. ``signoff/replace_off.toml`` takes its RTL, bench and model from
-``eco/replace_off/design.json`` and compares the layout with the resynthesized changed RTL
-(``files.synth``). ``signoff/metal_change.toml``, for a change that keeps the function,
-compares it with the base's synthesized netlist.
+``signoff/metal_change.toml`` includes the block's locked limits and has the block's macros,
+modes, inserted scan and crossings. Its ``[frozen]`` table starts from the base's final
+database and keeps ``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins``,
+``pin_order`` and ``outline``. A spare flop that is taken into use becomes a new clock sink, so
+the spare flops are excepted by name. A change that keeps the function, like the rehearsal, is
+compared with the base's synthesized netlist. Release 1.4's ``signoff/replace_off.toml``
+compared its change with the resynthesized changed RTL; it stays at release 1.4's commit.
 
-``make eco-checks`` runs the project's own checks on the change: the base's placement,
+``make change-checks`` runs the project's own checks on the change: the base's placement,
 stage databases and floorplan with the change's final database, GDS, views and RTL.
 ``make check-base-layers`` compares the change's GDS with the base's on every layer, where
 every layer other than metal and via must be identical, and lists the metal and via layers that
 differ with the area of the difference. ``make check-spares`` checks a used spare as used (every
-input from the patch, a flop's clock on a leaf and its scan pins on a chain) and reports the
-distance from every register to the nearest free spare flop as a figure.
+input from the patch, a flop's clock on a leaf and its scan pins on a chain), reports the
+distance from every register to the nearest free spare flop, and checks that every spare pin
+still has an access point free of other nets' wires. ``make change-paths`` gives the worst slack
+through each net of the patch.
 
 The replacement-off change
 --------------------------
 
-``eco/replace_off/rtl.patch`` adds ``CONTROL[10]`` to a copy of ``rtl/``, and
-``eco/replace_off/layout.patch`` builds the same logic from 26 spares of eight clusters on the
+At release 1.4's commit (``1dba881``), ``eco/replace_off/rtl.patch`` adds ``CONTROL[10]`` to a
+copy of ``rtl/``, and ``eco/replace_off/layout.patch`` builds the same logic from 26 spares of eight clusters on the
 base's routed database: six flops, seven MUX2, three inverters, three NOR2, one AOI21 and six
 ``buf_8`` (plan, section The replacement-off change, gives the registers, the cut points and
 the reasons). Each new flop is clocked from a leaf of its own gated clock, reset from a reset
@@ -168,10 +170,20 @@ only 20 um2.
 Rehearsal
 ---------
 
-``flow/changes/rehearsal.patch`` is the change that was made once on the routed database of
-release 1.3 (run r21 in ``runs/``), and it is the template for the next one. It copies a
-register into the spare flop of the nearest cluster, on the same D and RESET_B nets and on the
-nearest clock leaf of the same clock source, and moves the register's far loads to the copy
-through the inverters of two clusters more than 100 um apart. The register keeps its scan path
-and its nearer loads. The patch names the nets of that database, so a change on another build
-must name its own.
+``flow/changes/rehearsal.patch`` is the rehearsal on release 2.0's base, written by
+``flow/changes/rehearsal.py`` from its final database. It keeps the function and uses 23 cells
+in 10 clusters:
+
+* five register copies, one in the second flop of each likely place, each on its register's
+  clock leaf and data net, on a reset and scan enable net of the same source with a free load,
+  linked into its chain right after the register, and driving the register's farthest loads,
+  four of them through the cluster's second ``buf_8``,
+* eight clones of a nearby gate by the spare of the same function (inverters, NAND2, NOR2,
+  XNOR2, AOI21), each taking the loads nearest to it,
+* two clones of an AND2 and an OR2 by the second MUX2 of c67 and c43, with the cluster's
+  constant 0 or 1 on one input,
+* a new net of about 1.1 mm: the ``buf_8`` of c58 takes the two far loads of
+  ``u_ingress.header[12]``, and the diode of the cluster nearest to them joins the net.
+
+The rehearsal of release 1.3 (run r21) copied one register into a spare flop and drove its far
+loads through two inverters; the rehearsal's results on release 2.0 are in run r28.

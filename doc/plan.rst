@@ -1282,6 +1282,29 @@ their far loads, and ends the long net on a diode. Its sign-off
 (``signoff/metal_change.toml``) proves the changed layout equivalent to the
 base's synthesized netlist, since the function is unchanged.
 
+Release 2.0's figures (runs r27 and r28) are in the README, each against its
+target. Two targets are missed: the stage margins at placement and clock tree
+(-0.544 and -0.508 ns against the base's sign-off), where two pyramid paths
+behind chains of ``buf_1`` fanout buffers leave the placement at +0.185 ns, and
+the path-delay correlation, which this spin did not aim at. The rehearsal (r28) met every target of its own: 734 nets with other wires, +0.007 ns of setup slack, no fault, every register within 144.1 um of a free spare flop, and ``SIGNOFF PASS`` with ``[frozen]``.
+
+Findings of release 2.0
+^^^^^^^^^^^^^^^^^^^^^^^
+
+* Keep-outs grown by 0.05 um stood 0.20 um from the Via1 pads of a NAND2's
+  tie-held inputs, under the 0.21 um Metal2 spacing, and the base's router kept
+  222 such faults (run r26). At 0.02 um the route converged as before.
+* With the keep-outs, routing only the changed nets converged (about 6,000
+  faults after the first pass, none after five), and moved the wires of
+  734 nets in all, about a tenth of release 1.4's whole-block route.
+* When the router stopped on a pin without an access point (the output of a
+  cell driving a clone's input), the stage's access round left thousands of
+  faults. Such a pin should be avoided in the patch.
+* A copy whose data came straight from an SRAM output pin lost the wire on that
+  off-grid pin. A change taps such a net at a cell pin.
+* The crossing check's count of nets over the middle macro row stands at its
+  limit of 160 on release 2.0's final database.
+
 The replacement-off change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

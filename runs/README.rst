@@ -36,12 +36,19 @@ r20   5           sign-off, release  +0.693      0        +0.054      0         
 r21   5           metal-only change  +0.693      0        +0.054      0         0      26,532      505,929
 r22   5           change, trials     +0.822      0        +0.067      0         -      26,532      505,929
 r23   5           sign-off, change   +0.825      0        +0.067      0         0      26,532      505,929
+r24   5           change, trials     +0.822      0        +0.067      0         -      26,532      505,929
+r25   5           sign-off, change   +0.822      0        +0.067      0         0      26,532      505,929
+r26   5           route, trials      +0.767      0        +0.059      0         -      26,766      -
+r27   5           sign-off, release  +0.729      0        +0.054      0         0      26,766      508,050
+r28   5           sign-off, change   +0.736      0        +0.054      0         0      26,766      508,050
 ====  ==========  =================  ==========  =======  ==========  ========  =====  ==========  ===========
 
 Rows r4, r5 and r7 on give sign-off's extracted figures (WNS and hold are the worst
 over the corners; DRC counts markers of the KLayout deck). Their stage-by-stage
-figures are in their records. ``runs/signoff.csv`` holds the figures of run r20, the release run of release 1.3, and of the change r21, recorded by
-``make signoff RECORD=1``, and ``runs/stage_margins.csv`` the stage margins of r11, r15, r18 and r20.
+figures are in their records. ``runs/signoff.csv`` holds the figures of the latest release run of each configuration
+(r27 for ``sk_flagger``, r28 for ``metal_change``, r25 for release 1.4's ``replace_off``),
+recorded by ``make signoff RECORD=1`` and ``make rehearsal-signoff RECORD=1``, and
+``runs/stage_margins.csv`` the stage margins of the release runs from r11 on.
 
 Flow correlation and stage margins of every run that reached routing, from
 ``make check-rc-correlation`` and ``make check-stage-margins`` on its databases.
@@ -70,6 +77,9 @@ r19   -            -                                 -0.536      -0.376      -0.
 r19b  -            -                                 -0.200      -0.223      -0.413
 r20   4.7%         +9.30%, +22.29%, 179              -0.200      -0.223      -0.413
 r23   4.7%         +9.67%, +23.71%, 197              -0.332      -0.355      -0.545
+r25   4.7%         +9.85%, +23.70%, 196              -0.329      -0.352      -0.542
+r27   4.8%         +8.99%, +20.60%, 183              -0.544      -0.508      -0.339
+r28   -            -                                 -0.551      -0.515      -0.346
 ====  ===========  ================================  ==========  ==========  ============
 
 Row r12 gives the global-route stage of r12d and its routed database before the ECO,
@@ -87,7 +97,13 @@ configuration (record of r20 and r21). Row r22 gives the trials of the
 replacement-off change on r20's layout, and r23 its release run, the base built
 anew and the change signed off with ``signoff/replace_off.toml`` (records of r22
 and r23); the correlation and stage margins of r23 compare the base's stage
-estimates with the change's extraction and sign-off.
+estimates with the change's extraction and sign-off. Rows r24 and r25 are the antenna
+trials and the release run of release 1.4 (records of r24 and r25). From r26 on, ``rtl/``
+holds the replacement-off bit and the clusters hold diodes, constant cells and, at the
+likely places, a second row of spares (record of r26, whose WNS and hold are the flow's
+final report in ``func``). Row r27 is the release run of release 2.0 and r28 its rehearsal
+of a metal-only change, signed off with ``signoff/metal_change.toml``; r28's stage margins
+compare r27's stages with r28's sign-off (record of r27 and r28).
 
 The r4 margins were measured against the check's own extraction, not sign-off's
 report. The records of r6 (``r6_rc_correlation.rst``) and of r8 and r9 give the

@@ -2,35 +2,58 @@
 
 `sk_flagger` is the RFI flagger of the pulsar and transient search back-end, between the channelizer (west) and the dedispersion engine (east). It takes one complex 8+8-bit sample per cycle in 528-slot frames, integrates the power of each of 512 channels over four frames, and tests spectral kurtosis over 16-frame blocks at five scales (1x1, 1x4, 2x2, 4x4 and 4x16 blocks by channels). Integrals covered by a flagged group are replaced by the channel's last clean mean, unless the replacement-off bit is set, and every integral leaves exactly 64 frames plus 8 cycles after its last sample. The block is built flat on IHP SG13G2 at 115.5 MHz with ten SRAM macros.
 
-![Routed layout, run r25](doc/images/routed_small.png)
+![Routed layout, run r27](doc/images/routed_small.png)
 
-Release 1.4 is commit `1dba881`, built and checked by run r25 (`make signoff RECORD=1` from a clean checkout). It adds the replacement-off bit (`CONTROL[10]`), with which a flagged integral leaves as computed and keeps its flag, to release 1.3 by a metal-only change: release 1.3's base layers, built from `rtl/` (release 1.3's RTL), with 26 of its spare cells rewired, so that only the metal and via masks are made again. **The sign-off command leaves it open on one item** (`SIGNOFF OPEN replace_off (not signed off): 29 passed; open: mutants`): its proof of an equivalent mutant, which no port shows, runs out of a fixed CPU limit beside the sign-off's other runs, and the draw over all modules then stands at 25 of 30 against 26. That is listed in `signoff/pending` as a fault of the sign-off command (a 'tool:' row); the project has no proof of its own to stand in, and the written argument in *Testbench of the flagger*, section Mutants that no run catches, takes its place. **Release 1.4 is therefore not signed off.** Every check of the layout passes, the antenna check among them, which the first release run r23 had left open. The project's own checks pass but for the path-delay correlation, open since release 1.0, and the global-route stage margin (-0.542 ns against a window of 0.433 ns), since the change's route gave sign-off 0.129 ns more setup slack than the unchanged stages of release 1.3 estimate. The RTL in `rtl/` is frozen at release 1.3, and the change to it is the patch `eco/replace_off/rtl.patch` (see Release 1.4).
+Release 2.0 is commit `414628b`, built and checked by run r27 (`make signoff RECORD=1` from a clean checkout, 8 threads). It is the base spin after release 1.4: the replacement-off bit (`CONTROL[10]`), which release 1.4 made on metal, is now in `rtl/`, and the spare clusters are made for changes on metal alone, with a free access point on every spare pin, a diode and two constant cells in every cluster, and a second flop, MUX2 and `buf_8` at the five likely places of a change. Its sign-off passed (`SIGNOFF PASS sk_flagger: 29 passed`), the mutation check among it, and `signoff run --release` on the same build gave `SIGNOFF PASS sk_flagger: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the record compared. The rehearsal r28 of a metal-only change on r27's layout, 23 spare cells in 10 clusters, routed only its own nets and those the router moved (734 (712 of the base and 22 new; `make check-changed-nets`) nets with other wires than the base) and gave `SIGNOFF PASS metal_change: 30 passed`, `frozen` 8 of 8 with the five new clock sinks excepted. **Release 2.0 is not signed off**, because two targets that the project's own checks measure stay open: the path-delay correlation, open since release 1.0, and the stage margins at placement and clock tree (-0.544 and -0.508 ns below sign-off's +0.729 ns, against a window of 0.433 ns), where two pyramid paths that the placement's repair left at +0.185 and +0.207 ns set the stage's WNS. Both are listed in `signoff/pending`.
 
 ## Targets and results
 
-All figures are from run r25, release 1.4 at commit `1dba881`, unless the row names another run; the records are in `runs/`. Placement, the clock tree and the stage estimates are release 1.3's base, which r25 built again identically to r20.
+All figures are from run r27, release 2.0 at commit `414628b`, unless the row names another run; the records are in `runs/`.
 
 | Target (specification) | Measured | Status |
 | --- | --- | --- |
-| Core clock 8.658 ns at slow with 5% OCV and 0.26 ns setup uncertainty, both modes | setup slack +0.822 ns (func, slow, extracted) | met |
-| Hold at slow, typical and fast, 0.05 ns uncertainty | worst +0.067 ns over all corners and both modes; no delay cell on a macro DIN or BM pin | met |
+| Core clock 8.658 ns at slow with 5% OCV and 0.26 ns setup uncertainty, both modes | setup slack +0.729 ns (func, slow, extracted) | met |
+| Hold at slow, typical and fast, 0.05 ns uncertainty | worst +0.054 ns over all corners and both modes; no delay cell on a macro DIN or BM pin | met |
 | Slew, capacitance and fanout | electrical check 19 of 19 | met |
 | One input slot per cycle | `bench_samples_per_cycle` 1.0 | met |
-| Latency 33,792 to 33,804 cycles | 33,800 for every integral, on the changed RTL and both netlists | met |
-| About 31,000 instances, corrected to 21,511 at the freeze (ceiling 43,000) | 21,497 at synthesis of the changed RTL (21,501 of release 1.3's), 26,532 after the tree, repair and ECO, 684 spares (26 used) and their 228 tie cells among them | met |
+| Latency 33,792 to 33,804 cycles | 33,800 for every integral, on the RTL and both netlists | met |
+| About 31,000 instances, corrected to 21,511 at the freeze (ceiling 43,000) | 21,497 at synthesis, 26,766 after the tree, repair and ECO, with 690 spare cells, 75 diodes and 150 constant cells of the clusters and their 305 tie cells among them | met |
 | Outline 1.6:1 | die 2394.72 x 1496.88 um (3.5846 mm2, 1.600:1) | met |
-| Utilization 53% (the project's check: within 2.5 points) | 54.51% placed, 55.07% final (r20; the change adds no cell) | met |
+| Utilization 53% (the project's check: within 2.5 points) | 54.60% placed, 55.13% final | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | routing check passes; no TopMetal2 shape in the GDS | met |
-| Static IR drop 3% per rail | 0.23% (2.72 mV) on VDD at 48.8 mW on the workload | met |
-| DRC and LVS with the kit's decks | clean, antenna too (density not checked; SRAM macros are black boxes); r23: 3 nets over the antenna ratio | met |
-| Macro clock ahead of the registers (R8): at least 0.8 ns at slow, 0.35 ns at fast, at most 1.2 ns at slow | 1.104 to 1.173 ns at slow, 0.446 to 0.487 ns at fast (tree stage, r20) | met |
-| Signals across the middle macro row only in its two channels, about 80 of them (the plan) | 150 functional crossings and 16 scan links, all in the channels, worst detour 32.7 um (the project's check allows 160) | met |
-| Per-layer wire capacitance within 8% of OpenRCX | Metal2 +4.6%, Metal3 +2.8%, Metal4 +3.7%, Metal5 -4.7% | met |
-| Estimated delay of 200 worst paths within 5% of extracted | mean +9.85%, worst +23.70%, 196 paths over 5% (global-route estimate of the base against the change's extraction) | **open** |
-| Stage margins (never more optimistic than sign-off, at most 5% of the period pessimistic) | placement -0.329, clock tree -0.352, global route -0.542 ns against sign-off's +0.822 ns (r20: -0.200, -0.223, -0.413 against +0.693 ns) | **open** |
-| Coverage 90% of lines and branches | 99.9% of lines, 99.3% of branches (changed RTL) | met |
-| Mutants 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) (changed RTL): the proof of the equivalent mutant 32 ran out of CPU time (r23: 26 of 30) | **open** (tool) |
+| Static IR drop 3% per rail | 0.19% (2.28 mV) on VDD at 48.5 mW on the workload | met |
+| DRC and LVS with the kit's decks | clean, antenna too (density not checked; SRAM macros are black boxes) | met |
+| Macro clock ahead of the registers (R8): at least 0.8 ns at slow, 0.35 ns at fast, at most 1.2 ns at slow | 1.105 to 1.155 ns at slow, 0.417 to 0.427 ns at fast (tree stage) | met |
+| Signals across the middle macro row only in its two channels, about 80 of them (the plan) | 160 functional crossings on the final database (159 placed) and 16 scan links, all in the channels, worst detour 24.5 um; the project's check allows 160, so the base stands at its limit | met |
+| Per-layer wire capacitance within 8% of OpenRCX | Metal2 +4.8%, Metal3 +3.3%, Metal4 +1.4%, Metal5 -4.7% | met |
+| Estimated delay of 200 worst paths within 5% of extracted | mean +8.99%, worst +20.60%, 183 paths over 5% (global-route estimate against extraction) | **open** |
+| Stage margins (never more optimistic than sign-off, at most 5% of the period pessimistic) | placement -0.544, clock tree -0.508, global route -0.339 ns against sign-off's +0.729 ns (r20: -0.200, -0.223, -0.413 against +0.693 ns) | **open** |
+| Coverage 90% of lines and branches | 99.9% of lines, 99.3% of branches | met |
+| Mutants 85% of 30, 70% of 20 in control | 86.7% (26 of 30, the equivalent mutant 32 proved), 85% (17 of 20) | met |
 | Equivalence, RTL against netlist, structure, crossings, gate simulation | pass | met |
+
+Release 2.0 sets targets of its own, against releases 1.3 (r20) and 1.4 (r25); the plan's section Spare cell targets gives their reasons:
+
+| Target (release 2.0) | r20 / r25 | r27 (base) and r28 (rehearsal) | Status |
+| --- | --- | --- | --- |
+| RTL against release 1.4's changed RTL | - | identical (`diff -r`, run r26) | met |
+| sign-off command on the base (`signoff/sk_flagger.toml`) | PASS (r20); the change OPEN on the tool row (r25) | SIGNOFF PASS, 29 passed; the proof of mutant 32 ended | met |
+| stage margins, placement / clock tree / global route, against the base's sign-off, inside 0 to -0.433 ns | -0.200 / -0.223 / -0.413 ns (r20) | -0.544 / -0.508 / -0.339 ns | **open** |
+| the same, against the rehearsal's sign-off | -0.329 / -0.352 / -0.542 ns (r25) | -0.551 / -0.515 / -0.346 ns | **open** |
+| spares, share of the final standard cells (tap, fill, decap, tie and diode cells not counted), 1.5% to 3% | 2.66% (r20) | 690 of 25,508, 2.71% | met |
+| every register to a free spare flop, at most 150 um, in the base and after the rehearsal | 145.0 um; 258.1 um, 317 beyond 150 (r25) | 144.1 um; 144.1 um after the rehearsal, none beyond 150 | met |
+| spare pins with a free access point (`make check-spares`) | not measured (r20's base: 82 of 2,204 covered) | 2,460 of 2,460 | met |
+| rehearsal: nets with other wires than the base, at most 750 | 7,453 (r25, whole route); 82 (r21) | 734 (712 of the base and 22 new; `make check-changed-nets`) | met |
+| rehearsal: sign-off setup slack against the base's, within 0.03 ns | +0.129 ns (r25) | +0.007 ns (+0.736 against +0.729 ns) | met |
+| rehearsal: routing and antenna faults, cells touched | 0, 0, 0 (r25) | 0, 0, 0 | met |
+| rehearsal: the whole sign-off with `[frozen]` | PASS (r21) | `SIGNOFF PASS metal_change: 30 passed`, `frozen` 8 of 8 with the five new clock sinks excepted | met |
+| rehearsal: layers changed | 9 (r25) | 9: Metal1 3.2, Via1 27.3, Metal2 2,555.2, Via2 122.3, Metal3 4,687.0, Via3 19.4, Metal4 995.8, Via4 3.5, Metal5 557.6 um2 | listed |
+| scan flops on chains, used spares among them | 4,671 of 4,671 (r25) | 4,671 of 4,671 (r27); 4,676 of 4,676 (r28, the five used second flops among them) | met |
+| the flow's own final report, each mode, with sign-off's holds | -0.368 ns on `test_mode` (r20) | func +0.767 / +0.059 ns, shift +19.458 / +0.059 ns, no slew, capacitance or fanout miss | met |
+| mean insertion and skew at slow, hold cells, clock network power, total power, wire, at most 2.5 / 0.45 ns, 200, 6.0 mW, 49.4 mW, 1.8615 m | 2.147 / 0.318 ns, 23, 5.397 mW, 48.75 mW, 1.8569 m (r25) | 2.110 / 0.295 ns (sign-off), 8 (tree 0, global route 4, ECO 4), 5.168 mW (sign-off's clock power), 48.55 mW, 1.8496 m | met |
+| coverage; mutants | 99.9 / 99.3%; 25 of 30 (r25), 17 of 20 | 99.9 / 99.3%; 26 of 30, 17 of 20 | met |
+
+The figures of r27 and r28 are in `runs/signoff.csv` and `runs/stage_margins.csv`. The insertion and skew of r25 came from the tree stage's check, those of r27 from sign-off's clock check (the tree stage's check gives 2.107 / 0.166 ns); r25's clock power from `make power-groups`, r27's from sign-off's power check.
 
 Release 1.3 has targets of its own for the spare cells, against release 1.2 (run r18); `make check-spares` measures the first three:
 
@@ -49,6 +72,36 @@ Release 1.3 has targets of its own for the spare cells, against release 1.2 (run
 | Rehearsal of a metal-only change: the whole sign-off with `[frozen]` keeping the base layers | none | SIGNOFF PASS (30 passed); no cell added, removed, resized or moved, 82 nets rerouted | met |
 
 The figures of r20 are in `runs/signoff.csv` and `runs/stage_margins.csv`.
+
+## Release 2.0
+
+Release 2.0 is commit `414628b`, run r27 for the base and run r28 for the rehearsal (`runs/r27_r28_release.rst`); the trials that led to it are run r26 (`runs/r26_spare_access.rst`). `rtl/` is release 1.4's changed RTL, which is release 1.3's with `eco/replace_off/rtl.patch` of commit `1dba881` applied and nothing else, and `design.json` runs the bench's two replacement-off runs with the other nine. `eco/replace_off/` is not on main any more, since its patch is now in `rtl/`; release 1.4 builds from its own commit (`git checkout 1dba881 && make signoff`), as every earlier release does.
+
+What changed in the flow (plan, section Spare cells):
+
+* Every cluster holds a diode (`sg13g2_antennanp`) and two constant cells (`sg13g2_tiehi`, `sg13g2_tielo`), unconnected, and the five clusters at the likely places of a change hold a third row with a second flop, MUX2 and `buf_8`.
+* Every open spare pin has a Metal2 obstruction over its Metal1 shapes, 0.02 um wider, so the base's routes keep off its access points. A metal-only change removes the ones over the pins that it connects. `make check-spares` checks that every spare pin keeps a free access point; on release 1.3's base it fails on 82 covered outputs.
+* The ECO stage sizes the buffers of its fanout repair for their load, which took the two `buf_1` on the reset path into the clock gates, and six more, to `buf_4`. The finish stage times `func` and `shift` with the test pins held as sign-off holds them (`flow/report_modes.tcl`), and `make check-final-report` judges those reports.
+
+Run r27 (`make signoff RECORD=1` from a clean clone of `a1291b6`, empty build, 8 threads, nothing else of the project's on the machine during its sign-off) built the base in 41 minutes and passed the sign-off command in 29 minutes (`SIGNOFF PASS sk_flagger: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`); the mutation check passed at 26 of 30, its proof of the equivalent mutant 32 ending beside the sign-off's own runs. The own checks passed but three: the path-delay correlation, the stage margins at placement and clock tree, and the floorplan check, whose script counted the five second flops as scan flops off the chains (mended at `8ea698f`, where it passes on the same database). `signoff run signoff/sk_flagger.toml --release` on the same build (at `414628b`) then gave `SIGNOFF PASS sk_flagger: 30 passed; not applicable: frozen, rebuilt, levels, faults` in 18 minutes, with the record of `runs/signoff.csv` compared. The commits after `a1291b6` add the rehearsal's generator and patch, the spare list's new kinds, the floorplan check's count of the second flops, documents and records; none of them is an input of the stages up to the base's final database, and `build/handoff/spares.csv` was written again with the new spare list.
+
+Run r28 (`make rehearsal` and `make rehearsal-signoff RECORD=1` on r27's build) applied `flow/changes/rehearsal.patch`, written by `flow/changes/rehearsal.py` from r27's final database: five register copies in the second flops of the likely places, each clocked from its register's leaf and linked into its chain, eight gate clones, two MUX2 clones with a constant cell, and a net of about 1.1 mm on a `buf_8` that ends on a diode. The change stage routed 92 changed nets in 378 s (703 s to GDS and views) with no routing or antenna fault and no cell added, removed, moved or resized. Its sign-off passed (`SIGNOFF PASS metal_change: 30 passed; not applicable: rebuilt, levels, faults, record`), with `frozen` keeping the base layers, placement, clock tree but for the five new sinks, ports, pins and outline, and `equiv` against the base's netlist. The route gave 734 nets other wires than the base (`make check-changed-nets`, at most 750), sign-off's setup slack moved by +0.007 ns (+0.736 ns), every register stays within 144.1 um of a free spare flop, and the nine metal and via masks changed by 3 um2 (Metal1) to 4,687 um2 (Metal3), about a tenth of release 1.4's. Through the patch's nets the worst slack is +2.118 ns for setup at slow and +0.195 ns for hold at fast (`make change-paths`). Its own checks pass but the path-delay correlation and the stage margins, as on the base.
+
+Known limits of release 2.0:
+
+* The stage margins at placement and clock tree are open (one attempt). Two paths into the pyramid (`u_pyramid.g_pairs.a_address[6]` and `u_pyramid.b_data[23]`) leave placement at +0.185 and +0.207 ns, behind chains of `buf_1` fanout buffers from `u_accumulate.finished_block_valid`, where release 1.4's base had +0.493 ns; the next endpoint stands at +0.369 ns. Sizing every buffer of the placement's `repair_design` for its load (run r26) made the placement worse (-0.622 ns after legalization), so it was not kept.
+* The crossing check passes at its limit: 160 functional nets cross the middle macro row on the final database, and the check allows 160.
+* When the router stops on a spare-side pin without an access point (DRT-1231), the change stage's access round leaves thousands of faults on this base (run r26); a patch that meets it should take its signal from another pin.
+* The known limits of release 1.3 below still hold where not named here: the placement by band at `NUM_SCALES` 3, and the `buf_2` on the clock of the registers that write PYR_A, PYR_B and MASK.
+
+What each target builds:
+
+| Target | Builds |
+| --- | --- |
+| `make flow` | the base from `rtl/`, to GDS and views in `build/handoff/`, with `spares.csv` |
+| `make signoff` | the flow, the whole sign-off with `signoff/sk_flagger.toml` and every own check; `RECORD=1` records the run in `runs/` |
+| `make rehearsal` | the rehearsal's metal-only change on the base's final database: GDS and views in `build/metal_change/handoff/`, with `spares.csv` and `changed_layers.csv` |
+| `make rehearsal-signoff` | its whole sign-off with `signoff/metal_change.toml` and the own checks on it (`make change-checks`) |
 
 ## Release 1.4
 
@@ -76,26 +129,12 @@ The first release run, r23 at `360e998` (`runs/r23_release.rst`), was open on th
 | coverage; mutants | 99.9 / 99.3%; 26 of 30, 17 of 20 | 99.9 / 99.3%; 25 of 30, 17 of 20 (changed RTL; r23: 26 of 30) | **open** (tool) |
 | the change stage's run time, to GDS and views | 500 s (r21) | 990 s, of which 720 s in the script (r23: 1,775 s) | recorded |
 
-What each target builds:
+Release 1.4 builds from its own commit: `git checkout 1dba881 && make signoff` builds release 1.3's base from `rtl/`, the changed RTL (`make eco-rtl`, `make eco-synth`), the change (`make eco-change`) and its sign-off with `signoff/replace_off.toml`.
 
-| Target | Builds |
-| --- | --- |
-| `make flow` | release 1.3's base from `rtl/`, to GDS and views in `build/handoff/` |
-| `make eco-rtl`, `make eco-synth` | the changed RTL in `build/eco/replace_off/rtl` and its netlist, the reference of the change |
-| `make eco-change` | the base if needed, then the change on its final database: GDS and views in `build/replace_off/handoff/`, with `spares.csv` and `changed_layers.csv` (the masks to make again) |
-| `make eco-signoff`, `make eco-checks` | the change's sign-off (`signoff/replace_off.toml`) and the project's own checks on it |
-| `make signoff` | all of the above from a clean checkout; `RECORD=1` records the change's run |
-| `make signoff-base` | release 1.3's sign-off and own checks on the base |
-| `make eco-bench` | the change's bench, coverage and mutants on the changed RTL (part of `make test`) |
+Known limits of release 1.4, which release 2.0 takes up:
 
-`make flow` of the changed RTL from scratch, which would be the next base spin, is not part of this release and has no target.
-
-Known limits of release 1.4:
-
-* The sign-off is open on the mutation check's draw over all modules, under a 'tool:' row: the proof of the equivalent mutant 32 runs out of its fixed CPU limit whenever other runs share the machine, the sign-off's own ones included. No bench can catch a mutant that no port shows, and the project has no proof of its own; *Testbench of the flagger*, section Mutants that no run catches, gives the argument. The same row stands for release 1.3's configuration, whose mutant 31 is the same.
-* The change routes the whole block again, because routing only the changed nets on the release 1.3 database left thousands of faults at the used clusters (run r22). The whole route draws six far nets over the antenna ratio, which the lift round and one neighbour round mend; a later change on another base may meet a fault that lifting cannot reach (a run on Metal4 or Metal5), and no diode can be added on metal alone.
-* Every used cluster loses its free spare flop: after the change, 317 registers lie farther than 150 um from a free spare flop (the farthest 258.1 um). The next base spin should place a second flop in the clusters near the configuration unit and the status bank, where the change took five of its six flops.
-* The known limits of release 1.3 below still hold, but for the scan chains: every used spare flop is linked into a chain.
+* The sign-off was open on the mutation check's draw over all modules under a 'tool:' row, in r25's three sign-offs, which shared the machine with other runs of the project. A `make signoff` from a clean checkout of `445adf5` on an otherwise idle machine at 8 sign-off jobs ended the proof and gave `SIGNOFF PASS replace_off: 30 passed`, so the proof does end beside the sign-off's own runs; the row stays for the fixed CPU limit that the help does not state.
+* The change routed the whole block again, because the base's routes covered the open spare outputs (run r22), and every used cluster lost its free spare flop, leaving 317 registers farther than 150 um from one.
 
 ## Release 1.3
 
@@ -115,12 +154,12 @@ Known limits of release 1.3:
 
 ## Metal-only changes
 
-A change to a released block is made against that release's routed database, here release 1.3's, with spare cells only:
+A change to a released block is made against that release's routed database, here release 2.0's, with spare cells only:
 
 1. Check out the release's commit and build it (`make flow`), or keep the build of its release run.
-2. Write a patch in `flow/changes/` (the rehearsal's `flow/changes/rehearsal.patch` is the template; the format and the stage's rules are in *Metal-only change*). Each line is `net NAME`, `connect INST PIN NET` or `disconnect INST PIN`. Pick spares near the change from `build/handoff/spares.csv`; a spare flop takes its clock from the leaf of the register beside it, and every added load must keep its net within the fanout limit of 8.
-3. `make metal-change PATCH=flow/changes/NAME.patch` applies the patch to `build/flow/results/ihp-sg13g2/sk_flagger/base/6_final.odb`, places and moves nothing, reroutes the changed nets, routes a net with an antenna fault again instead of adding a diode (up to three times, then it fails), and writes the final database, GDS and views of the variant `metal_change` (views in `build/metal_change/handoff/`).
-4. `make signoff-metal-change` runs the whole sign-off with `signoff/metal_change.toml`, whose `[frozen]` section holds the release's base layers, placement, pins and outline. Only SIGNOFF PASS lets the change go to the metal masks.
+2. Write a patch in `flow/changes/` (the format and the stage's rules are in *Metal-only change*; `flow/changes/rehearsal.patch` is an example). Each line is `net NAME`, `connect INST PIN NET` or `disconnect INST PIN`. Pick spares near the change from `build/handoff/spares.csv`, the second flops of the likely places first; a spare flop takes its clock from the leaf of the register beside it and is linked into that register's chain, every added load must keep its net within the fanout limit of 8 (a diode counts), and a constant comes from a cluster's `const_high` or `const_low`.
+3. `make metal-change PATCH=flow/changes/NAME.patch` applies the patch to `build/flow/results/ihp-sg13g2/sk_flagger/base/6_final.odb`, places and moves nothing, removes the keep-outs over the pins it connects, routes only the changed nets and those the router moves, mends an antenna fault by lifting the net's long runs (a diode must be in the patch), and writes the final database, GDS and views of the variant `metal_change` (views in `build/metal_change/handoff/`).
+4. `signoff run signoff/metal_change.toml` (as `make rehearsal-signoff` runs it) judges the change with `[frozen]` holding the release's base layers, placement, pins and outline, and `make change-checks CHANGE_PATCH=...` runs the own checks, `make check-spares` among them, which must still show every register within 150 um of a free spare flop. Only SIGNOFF PASS lets the change go to the metal masks.
 
 ## Release 1.2
 
@@ -175,7 +214,6 @@ The RTL is frozen at NUM_SCALES 5, with the cell area of run r4: 547,343 um2 of 
 | `scripts/` | the project's own checks, the clock-tree triage and the power-by-group scripts |
 | `signoff/` | the sign-off configuration, the locked limits, the open items |
 | `doc/` | interface specification, design plan, review table, integration notes |
-| `eco/` | the replacement-off change: the RTL patch, the layout patch on release 1.3's database, its design file and make targets |
 | `runs/` | the runs table and a record of each run that decided something |
 
 ## Tools
@@ -186,21 +224,18 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 | Command | What it does |
 | --- | --- |
-| `make test` | the test command of CI: model self-checks, bench cases, `signoff run --only lock,design,bench,coverage,mutants` on release 1.3's RTL and on the changed RTL, the bench at NUM_SCALES 3 and 4, the flow through detailed placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make test` | the test command of CI: model self-checks, bench cases, `signoff run --only lock,design,bench,coverage,mutants`, the bench at NUM_SCALES 3 and 4, the flow through detailed placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make cases` | bench vectors from the model |
 | `make scales` | the bench at three and four scales |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` | flow stages, each saving its database in `build/flow/` and rerun only when its inputs' content changes; `eco` repairs capacitance, setup and hold on the routed database with extracted wires |
-| `make flow` | every stage and the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode) in `build/handoff/` |
-| `make signoff` | release 1.4: the base (`make flow`), the changed RTL's netlist (`make eco-synth`), the change on the base's final database (`make eco-change`), its sign-off with `signoff/replace_off.toml` and every own check on it (`make eco-checks`); `RECORD=1` records the run in `runs/` |
-| `make signoff-base` | release 1.3's sign-off and own checks on the base alone |
-| `make eco-rtl`, `make eco-synth` | the changed RTL in `build/eco/replace_off/rtl` and its netlist, the reference of the change |
-| `make eco-change` | the change on the base's final database; GDS and views in `build/replace_off/handoff/` with `spares.csv` and `changed_layers.csv` (the masks to make again) |
-| `make eco-signoff`, `make eco-checks`, `make eco-paths` | the change's sign-off, the own checks on the change, and the worst slack through each net of the patch |
-| `make eco-bench` | the change's bench, coverage and mutants on the changed RTL (part of `make test`) |
+| `make flow` | every stage and the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode, spare list) in `build/handoff/` |
+| `make signoff` | the flow, the whole sign-off with `signoff/sk_flagger.toml` and every own check; `RECORD=1` records the run in `runs/` |
+| `make rehearsal`, `make rehearsal-signoff` | the rehearsal's metal-only change on the final database, and its sign-off with `signoff/metal_change.toml` and own checks (`make change-checks`, `make change-paths` for the worst slack through each net of the patch) |
 | `make check-base-layers CHANGED_GDS=...` | every GDS layer other than metal and via against the base's, and the metal and via layers changed with their areas |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make check-spares` | reports the spare cells of the final database by kind and cluster, their share, every register's distance to a free spare flop, the ties of every spare input, and that no spare is on a chain or a clock net or left movable |
-| `make metal-change PATCH=...`, `make signoff-metal-change` | a metal-only change on the final database with spare cells, and its sign-off with `[frozen]` (see Metal-only changes) |
+| `make check-spares` | reports the spare, diode and constant cells of the final database by kind and cluster, their share, every register's distance to a free spare flop, the ties of every spare input, that every spare pin has an access point free of other nets' wires, and that no spare is on a chain or a clock net or left movable |
+| `make check-final-report` | the flow's own final report in `func` and `shift`: no negative slack and no slew, capacitance or fanout miss |
+| `make metal-change PATCH=...` | a metal-only change on the final database with spare cells (see Metal-only changes) |
 | `make power-groups` | power at typical on the workload by group (clock network, registers, macros, other buffers, other logic) from the final database and the sign-off run's parasitics and activity, with the sign-off total beside it; `POWER_DATABASE` takes a stage's database with the placement estimate |
 
 `build/` may be a link to a folder elsewhere; nothing in it is committed.
