@@ -100,9 +100,8 @@ c70). The change stage:
    metal change flow/changes/rehearsal.patch: 703 s to GDS and views
    BASE-LAYERS PASS: every layer other than metal and via identical, 9 metal and via layers changed
 
-The picture ``r28_change_nets.png`` marks the changed nets on the layout: the long net from
-c58 to the egress registers across the west channel, the copies and clones at the five likely
-places, and the clones of c19, c22 and c31.
+The picture ``r28_change_nets.png`` marks the patch's nets on the layout in green, the long
+net of about 1.1 mm among them.
 
 ================  ===========  ==========  =============================
 Mask              Area (um2)   Polygons    r25 (release 1.4), area
