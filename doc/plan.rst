@@ -1284,8 +1284,8 @@ base's synthesized netlist, since the function is unchanged.
 
 Release 2.0's figures (runs r27 and r28) are in the README, each against its
 target. Two targets are missed: the stage margins at placement and clock tree
-(-0.544 and -0.508 ns against the base's sign-off), where two pyramid paths
-behind chains of ``buf_1`` fanout buffers leave the placement at +0.185 ns, and
+(-0.544 and -0.508 ns against the base's sign-off), where the placement's setup
+repair stops at +0.046 ns and two pyramid paths leave the placement at +0.185 ns, and
 the path-delay correlation, which this spin did not aim at. The rehearsal (r28) met every target of its own: 734 nets with other wires, +0.007 ns of setup slack, no fault, every register within 144.1 um of a free spare flop, and ``SIGNOFF PASS`` with ``[frozen]``.
 
 Findings of release 2.0

@@ -75,7 +75,19 @@ to the logic that drives it. The placement's setup repair, to a margin of 0.40 n
 with ``RSZ-0062`` on ``integral_write[20]``. As a first attempt, run r26 sized every buffer
 of the placement's ``repair_design`` for its load before that repair, as the ECO stage now
 does for its own: 2,848 of 3,329 buffers grew, legalization then moved the cells apart, and
-the placement read -0.622 ns. That change was not kept. The stage margins stay in
+the placement read -0.622 ns. That change was not kept. A second attempt, a placement trial
+of the development build after r27 (not routed), repaired the worst endpoint alone
+(``-repair_tns 0``) and read +0.165 ns. Timing r27's databases before and after legalization
+shows where the paths stay short:
+
+.. code-block:: text
+
+   3_4_place_resized.odb worst 0.046   a_address[6] +0.244   b_data[23] +0.069
+   3_place.odb           worst 0.185   a_address[6] +0.185   b_data[23] +0.207
+
+The placement's repair, aimed at 0.40 ns, stops at +0.046 ns on
+``u_accumulate.integral_write[20]`` (``RSZ-0062``), where release 1.4's base reached +0.320 ns,
+so the repair, not legalization, leaves them short. The stage margins stay in
 ``signoff/pending``.
 
 r28: the rehearsal
@@ -187,7 +199,7 @@ mutants, all modules                              25 of 30                26 of 
 Not run or not met
 ------------------
 
-* The stage margins at placement and clock tree, above; one attempt so far.
+* The stage margins at placement and clock tree, above; two attempts so far.
 * The path-delay correlation, listed since release 1.0.
 * ``signoff run signoff/sk_flagger.toml --release`` on r27's build (at ``414628b``) gave
   ``SIGNOFF PASS sk_flagger: 30 passed; not applicable: frozen, rebuilt, levels, faults`` in
