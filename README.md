@@ -4,7 +4,7 @@
 
 ![Routed layout, run r27](doc/images/routed_small.png)
 
-Release 2.0 is commit `414628b`, built and checked by run r27 (`make signoff RECORD=1` from a clean checkout, 8 threads). It is the base spin after release 1.4: the replacement-off bit (`CONTROL[10]`), which release 1.4 made on metal, is now in `rtl/`, and the spare clusters are made for changes on metal alone, with a free access point on every spare pin, a diode and two constant cells in every cluster, and a second flop, MUX2 and `buf_8` at the five likely places of a change. Its sign-off passed (`SIGNOFF PASS sk_flagger: 29 passed`), the mutation check among it, and `signoff run --release` on the same build gave `SIGNOFF PASS sk_flagger: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the record compared. The rehearsal r28 of a metal-only change on r27's layout, 23 spare cells in 10 clusters, routed only its own nets and those the router moved (734 (712 of the base and 22 new; `make check-changed-nets`) nets with other wires than the base) and gave `SIGNOFF PASS metal_change: 30 passed`, `frozen` 8 of 8 with the five new clock sinks excepted. **Release 2.0 is not signed off**, because two targets that the project's own checks measure stay open: the path-delay correlation, open since release 1.0, and the stage margins at placement and clock tree (-0.544 and -0.508 ns below sign-off's +0.729 ns, against a window of 0.433 ns), where two pyramid paths that the placement's repair left at +0.185 and +0.207 ns set the stage's WNS. Both are listed in `signoff/pending`.
+Release 2.0 is commit `414628b`, built and checked by run r27 (`make signoff RECORD=1` from a clean checkout, 8 threads). It is the base spin after release 1.4: the replacement-off bit (`CONTROL[10]`), which release 1.4 made on metal, is now in `rtl/`, and the spare clusters are made for changes on metal alone, with a free access point on every spare pin, a diode and two constant cells in every cluster, and a second flop, MUX2 and `buf_8` at the five likely places of a change. Its sign-off passed (`SIGNOFF PASS sk_flagger: 29 passed`), the mutation check among it, and `signoff run --release` on the same build gave `SIGNOFF PASS sk_flagger: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the record compared. The rehearsal r28 of a metal-only change on r27's layout, 23 spare cells in 10 clusters, routed only its own nets and those the router moved (734 nets with other wires than the base, 22 of them new; `make check-changed-nets`) and gave `SIGNOFF PASS metal_change: 30 passed`, `frozen` 8 of 8 with the five new clock sinks excepted. **Release 2.0 is not signed off**, because two targets that the project's own checks measure stay open: the path-delay correlation, open since release 1.0, and the stage margins at placement and clock tree (-0.544 and -0.508 ns below sign-off's +0.729 ns, against a window of 0.433 ns), where two pyramid paths that the placement's repair left at +0.185 and +0.207 ns set the stage's WNS. Both are listed in `signoff/pending`. The mutation check's 'tool:' row stays there for its fixed CPU limit, although the proof ended in r27, r28 and CI, each with nothing else of the project's on the machine, so no sign-off at one job was needed.
 
 ## Targets and results
 
@@ -91,7 +91,7 @@ Known limits of release 2.0:
 
 * The stage margins at placement and clock tree are open (two attempts). Two paths into the pyramid (`u_pyramid.g_pairs.a_address[6]` and `u_pyramid.b_data[23]`) leave placement at +0.185 and +0.207 ns, behind chains of `buf_1` fanout buffers from `u_accumulate.finished_block_valid`, where release 1.4's base had +0.493 ns; the next endpoint stands at +0.369 ns. Two attempts missed: sizing every buffer of the placement's `repair_design` for its load (run r26) made the placement worse (-0.622 ns after legalization), and repairing only the worst endpoint (`-repair_tns 0`, a placement trial) gave +0.165 ns. The placement's repair, aimed at 0.40 ns, stops at +0.046 ns on `u_accumulate.integral_write[20]` (release 1.4's base reached +0.320 ns), so that repair, not legalization, leaves these paths short.
 * The crossing check passes at its limit: 160 functional nets cross the middle macro row on the final database, and the check allows 160.
-* When the router stops on a spare-side pin without an access point (DRT-1231), the change stage's access round leaves thousands of faults on this base (run r26); a patch that meets it should take its signal from another pin.
+* When the router stops on a pin of a changed net without an access point (DRT-1231), the change stage's access round leaves thousands of faults on this base (run r26); a patch that meets it should take its signal from another pin.
 * The known limits of release 1.3 below still hold where not named here: the placement by band at `NUM_SCALES` 3, and the `buf_2` on the clock of the registers that write PYR_A, PYR_B and MASK.
 
 What each target builds:
