@@ -87,7 +87,10 @@ shows where the paths stay short:
 
 The placement's repair, aimed at 0.40 ns, stops at +0.046 ns on
 ``u_accumulate.integral_write[20]`` (``RSZ-0062``), where release 1.4's base reached +0.320 ns,
-so the repair, not legalization, leaves them short. The stage margins stay in
+so the repair, not legalization, leaves them short. A third trial raised the repair's
+iteration limit to 5,000 (``-max_iterations``) and gave the same placement (+0.185 ns), so the
+repair stops on its critical endpoint, whose path is a carry chain of about 30 gates through
+the band crossing ``channel_42``, and not on a limit. The stage margins stay in
 ``signoff/pending``.
 
 r28: the rehearsal
@@ -199,7 +202,7 @@ mutants, all modules                              25 of 30                26 of 
 Not run or not met
 ------------------
 
-* The stage margins at placement and clock tree, above; two attempts so far.
+* The stage margins at placement and clock tree, above; two attempts and a third trial so far.
 * The path-delay correlation, listed since release 1.0.
 * ``signoff run signoff/sk_flagger.toml --release`` on r27's build (at ``414628b``) gave
   ``SIGNOFF PASS sk_flagger: 30 passed; not applicable: frozen, rebuilt, levels, faults`` in
