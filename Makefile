@@ -41,7 +41,7 @@ test: model-test bench scales place check-floorplan early
 # Whole sign-off
 # The command and every own check run even when one fails, and the target fails if any did.
 OWN_CHECKS = check-floorplan check-crossings check-reset-x check-scan-shift check-clock check-rc-correlation check-views \
-  check-stage-margins check-no-topmetal2 check-spares check-final-report
+  check-stage-margins check-no-topmetal2 check-spares check-final-report check-antenna-gds
 
 # The bench, gate simulation, mutants and power read the generated cases.
 # RECORD=1 also writes this run's figures into runs/signoff.csv and runs/stage_margins.csv.

@@ -13,7 +13,7 @@ CHECKS_SRAM_MODELS = $(foreach macro,$(CHECKS_MACROS),$(CHECKS_SRAM)/$(macro).v)
 .PHONY: checks check-reset-x check-scan-shift check-clock check-rc-correlation check-stage-margins check-no-topmetal2
 
 checks: check-crossings check-reset-x check-scan-shift check-clock check-rc-correlation check-stage-margins check-no-topmetal2 \
-  check-spares
+  check-spares check-antenna-gds
 
 # Four-state reset
 # The RTL's assertions see unknown enables before rst_n first falls, so their messages are
@@ -180,6 +180,24 @@ check-spares:
 	  status=$$?; grep -v "^\[INFO\|^\[WARNING ORD-0039" $(CHECKS_BUILD)/spares/spares.log; \
 	  grep -q "^CHECK-SPARES " $(CHECKS_BUILD)/spares/spares.log || echo "CHECK-SPARES FAIL: no verdict, status $$status"; \
 	  grep -q "^CHECK-SPARES PASS" $(CHECKS_BUILD)/spares/spares.log || status=1; exit $$status
+
+# Antennas in the GDS, with the macros' metal and gates
+# check_antennas, in the flow and in sign-off, sees a macro only through its LEF, and the kit's
+# antenna deck counts a diode or driver that only a higher metal joins. scripts/antenna_gds.py
+# runs a run-time copy of the kit's deck that counts each layer's metal until a diode joins it.
+# It takes about half an hour at 4 threads.
+ANTENNA_GDS = $(CHECKS_RESULTS)/6_final.gds
+ANTENNA_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+
+.PHONY: check-antenna-gds
+
+check-antenna-gds:
+	mkdir -p $(CHECKS_BUILD)/antenna_gds
+	$(PYTHON) scripts/antenna_gds.py --gds $(ANTENNA_GDS) --kit-deck $(ANTENNA_DECK) --out $(CHECKS_BUILD)/antenna_gds \
+	  --threads 4 > $(CHECKS_BUILD)/antenna_gds/check.log 2>&1; \
+	  status=$$?; tail -40 $(CHECKS_BUILD)/antenna_gds/check.log; \
+	  grep -q "^CHECK-ANTENNA-GDS " $(CHECKS_BUILD)/antenna_gds/check.log || echo "CHECK-ANTENNA-GDS FAIL: no verdict, status $$status"; \
+	  grep -q "^CHECK-ANTENNA-GDS PASS" $(CHECKS_BUILD)/antenna_gds/check.log || status=1; exit $$status
 
 # Layers other than metal and via of a metal-only change against its base
 BASE_GDS = $(FLOW_RESULTS)/6_final.gds
