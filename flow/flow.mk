@@ -51,7 +51,7 @@ STAGE_TEXT_floorplan = $(FLOORPLAN_ARGS)
 STAGE_FILES_place = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl pre_resize.tcl spares.tcl spare_sites.py \
   post_resize.tcl report_placed.tcl save_images.tcl)
 STAGE_FILES_cts = $(addprefix $(FLOW_ROOT)/flow/,cts_stage.tcl clock_tree.tcl cts.tcl report_stage.tcl)
-STAGE_FILES_grt = $(addprefix $(FLOW_ROOT)/flow/,global_route.tcl global_route_report.tcl report_stage.tcl)
+STAGE_FILES_grt = $(addprefix $(FLOW_ROOT)/flow/,global_route.tcl macro_diodes.tcl global_route_report.tcl report_stage.tcl)
 STAGE_FILES_route =
 STAGE_FILES_eco = $(FLOW_ROOT)/flow/eco.tcl
 STAGE_FILES_finish = $(addprefix $(FLOW_ROOT)/flow/,report_stage.tcl report_modes.tcl save_route_images.tcl)

@@ -20,6 +20,9 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 934 "channel wires: $released released"
 
+source $::env(PROJECT_ROOT)/flow/macro_diodes.tcl
+macro_diodes_insert
+
 # Repair before routing, with the placement estimate
 # The global-route estimate joins every pin to the centre of its routing cell, so it reads
 # each gate of the worst paths about 6% slower than extraction. On r30's final database it
@@ -40,4 +43,7 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+macro_diodes_join
+detailed_placement
 utl::info FLW 936 "Placement violations after the repair before routing [check_placement -verbose]."
+macro_diodes_report

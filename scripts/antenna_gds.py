@@ -107,12 +107,22 @@ def main():
     missing = [name for name in REQUIRED if name not in categories]
     if missing:
         fail("the report lacks the rules %s" % ", ".join(missing))
-    counts = {}
+    # One line a gate: the first rule it breaks, its worst ratio, and every rule it breaks
+    gates = {}
     for category, values in items:
-        counts[category] = counts.get(category, 0) + 1
-        print("%s: %s" % (category, "; ".join(values)))
-    print("rules %d, items %d%s" % (len(categories), len(items),
-                                   "".join(", %s %d" % (c, n) for c, n in sorted(counts.items()))))
+        shape = next((v for v in values if v.startswith("polygon:") or v.startswith("box:")), None)
+        if shape is None:
+            fail("an item of %s without a shape" % category)
+        ratios = [float(m.group(1)) for v in values for m in [re.match(r"\[#sum_m1_\w+\] float: (\S+)", v)] if m]
+        gate = gates.setdefault(shape, {"rules": [], "ratio": 0.0})
+        gate["rules"].append(category)
+        gate["ratio"] = max([gate["ratio"]] + ratios)
+    for shape, gate in sorted(gates.items(), key=lambda entry: -entry[1]["ratio"]):
+        corners = [float(v) for v in re.findall(r"-?[0-9.]+", shape.split(":", 1)[1])]
+        x, y = corners[0::2], corners[1::2]
+        print("gate at (%.2f, %.2f): ratio %.1f, %s" % (sum(x) / len(x), sum(y) / len(y), gate["ratio"],
+                                                       ", ".join(gate["rules"])))
+    print("rules %d, items %d, gates %d" % (len(categories), len(items), len(gates)))
     print("CHECK-ANTENNA-GDS %s" % ("FAIL" if items else "PASS"))
     sys.exit(1 if items else 0)
 

@@ -185,7 +185,7 @@ check-spares:
 # check_antennas, in the flow and in sign-off, sees a macro only through its LEF, and the kit's
 # antenna deck counts a diode or driver that only a higher metal joins. scripts/antenna_gds.py
 # runs a run-time copy of the kit's deck that counts each layer's metal until a diode joins it.
-# It takes about half an hour at 4 threads.
+# It takes about ten minutes.
 ANTENNA_GDS = $(CHECKS_RESULTS)/6_final.gds
 ANTENNA_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 
