@@ -477,12 +477,11 @@ proc route_detailed {} {
 route_detailed
 
 # Antennas
-# Rerouted long nets can break the antenna rules again. The GDS, with each cell's drawn metal,
-# reads some ratios a little above check_antennas (201.9 on Metal3 at a flop's SCD pin that
-# check_antennas put at 199.5, run r35), so repair keeps a margin of 10%. The diodes need
-# free sites, so this comes before the fill.
+# Rerouted long nets can break the antenna rules again. The diodes need free sites, so this
+# comes before the fill.
 set antenna_rounds 0
-while {$antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas -ratio_margin 10]} {
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
   route_detailed
   incr antenna_rounds
 }
