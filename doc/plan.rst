@@ -1044,6 +1044,47 @@ figure from the workload's activity. Strap width and pitch are set by the
 array windows and by the Metal5 tracks that signals crossing the macros need,
 not by the drop.
 
+Antenna protection at the macros
+--------------------------------
+
+check_antennas, in the flow and in sign-off, sees a macro only through the
+antenna figures of its LEF, not the metal and gates drawn inside it. The SRAM's
+own wire to an input takes up to 42% of the cumulative ratio of 200 (``A_ADDR[3]``
+of the two-port macro). On release 2.1's base the GDS had three nets into macro
+inputs over the ratio (245.6 on Metal2, 238.8 on Metal3 and 202.2 on Metal2,
+run r34) while check_antennas and sign-off passed.
+
+A diode protects a gate only from the metal that joins it, so the global-route
+stage places one ``sg13g2_antennanp`` right beside each pin that needs it:
+
+* every macro input whose net has a logic driver (937 pins), in the first row
+  beyond the pin edge's keep-out, at the pin's x;
+* every gate that a macro output drives (477 pins), beside the gate.
+
+That is 1,414 diodes and 7,692 um\ :sup:`2`. Inputs tied to a constant get no
+diode, because their tie cell is a driver itself and stands within 40 um of
+them. Diodes on all 2,948 macro inputs would take the final utilization to
+about 55.6%, over the 55.5% that the floorplan check allows.
+
+The diodes go in before the stage's repair, because each one counts against
+Liberty's fanout limit of 8. Put in after it, they left 24 buffers driving 12
+to 16 loads (run r35a). The repair can still split a pin from its diode, so
+afterwards each diode is joined again to its pin's net, and a net that this
+takes over the limit gets copies of its buffer, each with whole groups of a pin
+and its diodes.
+
+The standard cells' LEFs give their input pins no partial metal area, so
+check_antennas leaves out each gate's own Metal1 and contacts, which the GDS
+counts. That reads a ratio up to about 2.5 higher: the scan input of
+``u_delay.u_dly2.rdata[35]`` stood at 199.5 by check_antennas and 201.9 in the
+GDS (run r35). The ECO stage therefore puts a diode beside every gate that
+check_antennas finds within 10% of a limit, unless its net is at the fanout
+limit, and routes those nets again.
+
+``make check-antenna-gds`` runs a copy of the kit's antenna deck on the final
+GDS that counts each layer's metal only until a diode joins the gate, and fails
+on any gate over the ratio.
+
 Spare cells
 -----------
 

@@ -485,6 +485,94 @@ while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT
   route_detailed
   incr antenna_rounds
 }
+
+# Antenna margin
+# The GDS also counts each gate's own Metal1 and contacts, which the cells' LEFs leave out, and
+# reads a ratio up to about 2.5 higher than check_antennas (201.9 against 199.5 at the SCD pin
+# of u_delay.u_dly2.rdata[35], run r35). A gate within 10% of a limit gets a diode beside it,
+# unless its net is at the fanout limit, and its net is routed again.
+proc antenna_close_pins {report} {
+  check_antennas -verbose -report_file $report
+  set pins {}
+  set ratio ""
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s+\(} $line -> inst_name pin_name]} {
+      set pin [list $inst_name $pin_name]
+    } elseif {[regexp {area ratio:\s+(\S+)} $line -> value]} {
+      set ratio $value
+    } elseif {[regexp {Required ratio:\s+(\S+)} $line -> required]} {
+      if {$ratio ne "" && $required > 0 && $ratio > 0.9 * $required && $pin ni $pins} {
+        lappend pins $pin
+      }
+      set ratio ""
+    }
+  }
+  close $channel
+  return $pins
+}
+
+set margin_diodes 0
+for {set round 1} {$round <= 2} {incr round} {
+  set close_pins [antenna_close_pins $::env(REPORTS_DIR)/${eco_step}_antenna_ratios.log]
+  set skipped 0
+  set guarded {}
+  if {[llength $close_pins]} {
+    global_route -start_incremental
+  }
+  foreach pin $close_pins {
+    lassign $pin inst_name pin_name
+    set gate [$block findInst $inst_name]
+    if {$gate eq "NULL"} {
+      utl::error FLW 921 "antenna report: no instance $inst_name"
+    }
+    set net [[$gate findITerm $pin_name] getNet]
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {[[$gate getMaster] isBlock] || $loads >= 8} {
+      incr skipped
+      continue
+    }
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] eco_margin_diode_$margin_diodes]
+    [$diode findITerm A] connect $net
+    set box [$gate getBBox]
+    $diode setLocation [$box xMax] [$box yMin]
+    $diode setPlacementStatus PLACED
+    dict set guarded [$net getName] $net
+    incr margin_diodes
+  }
+  utl::info FLW 922 "antenna margin, round $round: [llength $close_pins] gates within 10% of a limit,\
+    [dict size $guarded] nets with a new diode, $skipped left (macro pin or fanout limit)"
+  if {![dict size $guarded]} {
+    if {[llength $close_pins]} {
+      global_route -end_incremental
+    }
+    break
+  }
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_margin_diode_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  dict for {net_name net} $guarded {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  route_detailed
+}
 check_antennas -report_file $::env(REPORTS_DIR)/${eco_step}_antennas.log
 
 # Antenna misses at macro inputs
