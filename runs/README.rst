@@ -46,12 +46,15 @@ r30   5           sign-off, trial    +0.936      0        +0.056      0         
 r31   5           sign-off, trial    +0.262      0        +0.050      0         0      26,737      507,353
 r32   5           sign-off, release  +0.249      0        +0.052      0         0      26,743      507,372
 r33   5           sign-off, change   +0.252      0        +0.052      0         0      26,743      507,372
+r34   5           route, GDS check   +0.262      0        +0.057      0         -      26,743      507,372
+r35   5           route, trials      +0.252      0        +0.059      0         -      28,223      515,591
+r36   5           sign-off, release  +0.228      0        +0.053      0         0      28,223      515,591
 ====  ==========  =================  ==========  =======  ==========  ========  =====  ==========  ===========
 
 Rows r4, r5 and r7 on give sign-off's extracted figures (WNS and hold are the worst
 over the corners; DRC counts markers of the KLayout deck). Their stage-by-stage
 figures are in their records. ``runs/signoff.csv`` holds the figures of the latest release run of each configuration
-(r32 for ``sk_flagger``, r33 for ``metal_change``, r25 for release 1.4's ``replace_off``),
+(r36 for ``sk_flagger``, r33 for ``metal_change``, r25 for release 1.4's ``replace_off``),
 recorded by ``make signoff RECORD=1`` and ``make rehearsal-signoff RECORD=1``, and
 ``runs/stage_margins.csv`` the stage margins of the release runs from r11 on.
 
@@ -89,6 +92,7 @@ r30   5.2%         +8.74%, +21.04%, 187              -0.505      -0.570      -0.
 r31   4.9%         +2.24%, +8.86%, 40                -0.076      -0.041      +0.064
 r32   5.1%         +1.80%, +8.21%, 29                -0.064      -0.028      -0.028
 r33   5.1%         +1.78%, +7.99%, 28                -0.067      -0.031      -0.031
+r36   5.1%         +1.62%, +10.71%, 18               -0.043      -0.007      -0.007
 ====  ===========  ================================  ==========  ==========  ============
 
 Row r12 gives the global-route stage of r12d and its routed database before the ECO,
@@ -120,7 +124,10 @@ taken out again (record of r30). Rows r31 and r32 repair the global-route stage 
 the placement estimate before routing, at 0.30 and 0.2 ns; from r31 on, the path delay and
 the global-route stage are measured on the placement estimate (record of r31 to r33). Row
 r32 is the release run of release 2.1, and r33 its rehearsal of a metal-only change, whose
-stage margins compare r32's stages with r33's sign-off.
+stage margins compare r32's stages with r33's sign-off. Row r34 rebuilt release 2.1 for the
+GDS antenna check, whose WNS and hold are the flow's final report in ``func``; row r35 gives
+the trials of the antenna diodes at the macros (r35a to r35c, the figures of r35c), and r36
+the release run of release 2.2 (record of r34 to r36).
 
 The r4 margins were measured against the check's own extraction, not sign-off's
 report. The records of r6 (``r6_rc_correlation.rst``) and of r8 and r9 give the

@@ -34,16 +34,16 @@ replace_off,wire_length_um,1.85691e+06
 sk_flagger,bench_cycles,135700
 sk_flagger,bench_latency_cycles,33800
 sk_flagger,bench_samples_per_cycle,1
-sk_flagger,cell_area_um2,507372
+sk_flagger,cell_area_um2,515591
 sk_flagger,core_area_um2,3.44179e+06
 sk_flagger,die_area_um2,3.58461e+06
-sk_flagger,excepted_endpoints,8554
+sk_flagger,excepted_endpoints,8562
 sk_flagger,exceptions,6
-sk_flagger,hold_slack_ns,0.05226
+sk_flagger,hold_slack_ns,0.05338
 sk_flagger,max_delays_ns,29.1948
 sk_flagger,period_ns,8.658
-sk_flagger,power_mw,48.5408
-sk_flagger,setup_slack_ns,0.249105
+sk_flagger,power_mw,48.5539
+sk_flagger,setup_slack_ns,0.227969
 sk_flagger,synth_cells,21497
-sk_flagger,timed_endpoints,28190
-sk_flagger,wire_length_um,1.84974e+06
+sk_flagger,timed_endpoints,28194
+sk_flagger,wire_length_um,1.85757e+06

@@ -2,34 +2,35 @@
 
 `sk_flagger` is the RFI flagger of the pulsar and transient search back-end, between the channelizer (west) and the dedispersion engine (east). It takes one complex 8+8-bit sample per cycle in 528-slot frames, integrates the power of each of 512 channels over four frames, and tests spectral kurtosis over 16-frame blocks at five scales (1x1, 1x4, 2x2, 4x4 and 4x16 blocks by channels). Integrals covered by a flagged group are replaced by the channel's last clean mean, unless the replacement-off bit is set, and in a stream without framing errors every integral leaves exactly 64 frames plus 8 cycles after its last sample. The block is built flat on IHP SG13G2 at 115.5 MHz with ten SRAM macros.
 
-![Routed layout, run r32](doc/images/routed_small.png)
+![Routed layout, run r36](doc/images/routed_small.png)
 
-Release 2.1 is commit `f37b6a1`, built and checked by run r32 (`make flow` and then `make signoff RECORD=1` from a clean clone, 8 threads, nothing else on the machine during the sign-off). It is release 2.0's RTL, floorplan, placement and clock tree, and only the global-route stage changed: it repairs before routing with the placement estimate, where the flow's own repair after routing used the global-route estimate, which reads the worst paths about 6% slow (plan, section Estimates by stage). Its sign-off passed (`SIGNOFF PASS sk_flagger: 29 passed`; `--release`: `SIGNOFF PASS sk_flagger: 30 passed`, with the record compared), and the stage margins, open in release 2.0, pass at -0.064, -0.028 and -0.028 ns against sign-off's +0.249 ns. The rehearsal r33 of a metal-only change on r32's layout, release 2.0's patch of 23 spare cells, routed only its own nets and those the router moved (747 nets with other wires than the base, at most 750) and gave `SIGNOFF PASS metal_change: 30 passed`, with setup slack +0.003 ns from the base's. **Release 2.1 is not signed off**, because the path-delay correlation, which the project's own check measures, stays open: the placement estimate reads the 200 worst paths +1.80% slow on average, but 29 of them by more than 5% (worst +8.21%). It is listed in `signoff/pending`. The mutation check keeps its 'tool:' row there: the proof of its equivalent mutant 32 takes 7 to 10 s of the check's fixed CPU limit of 20 s alone (run r29), but ran out in a sign-off that shared the machine with another run (r31), so whole sign-offs run with nothing else on the machine. Release 2.0 (commit `414628b`) stays buildable from its commit.
+Release 2.2 is commit `5d89c0b`, built and checked by run r36 (`make flow` from a clean clone, 8 threads, then `make signoff RECORD=1` with nothing else on the machine). It is release 2.1's RTL, floorplan, placement and clock tree with antenna protection at the SRAM macros: the global-route stage puts a diode beside every macro input that logic drives and beside every gate that a macro output drives, and the ECO stage a diode beside every gate that check_antennas finds within 10% of a limit (plan, section Antenna protection at the macros). Release 2.1's GDS had three nets into macro inputs over the antenna ratio of 200 (245.6, 238.8 and 202.2, run r34), which check_antennas and sign-off's antenna check do not see, since they see a macro only through its LEF. The project's check on the GDS (`make check-antenna-gds`) stands in for them, under a 'tool:' row of `signoff/pending`, and finds no gate over the ratio on r36. **Release 2.2 is not signed off.** Its sign-off gave `SIGNOFF OPEN sk_flagger (not signed off): 28 passed; open: mutants`: the proof of the equivalent mutant 32 ran out of its fixed CPU limit of 20 s beside the sign-off's own jobs, with nothing else on the machine, and the draw stood at 25 of 30 (the mutation check's 'tool:' row); `signoff run --release` on the same build lost the same proof (`SIGNOFF FAIL sk_flagger (not signed off): 29 passed; failed: mutants`). The path-delay correlation, which the project's own check measures, stays open as well: the placement estimate reads the 200 worst paths +1.62% slow on average, but 18 of them by more than 5% (worst +10.71%). The rehearsal of a metal-only change was not run on release 2.2's base. Release 2.1 (commit `f37b6a1`) stays buildable from its commit.
 
 ## Targets and results
 
-All figures are from run r32, release 2.1 at commit `f37b6a1`, unless the row names another run; the records are in `runs/`.
+All figures are from run r36, release 2.2 at commit `5d89c0b`, unless the row names another run; the records are in `runs/`.
 
 | Target (specification) | Measured | Status |
 | --- | --- | --- |
-| Core clock 8.658 ns at slow with 5% OCV and 0.26 ns setup uncertainty, both modes | setup slack +0.249 ns (func, slow, extracted) | met |
-| Hold at slow, typical and fast, 0.05 ns uncertainty | worst +0.052 ns over all corners and both modes; no delay cell on a macro DIN or BM pin | met |
+| Core clock 8.658 ns at slow with 5% OCV and 0.26 ns setup uncertainty, both modes | setup slack +0.228 ns (func, slow, extracted) | met |
+| Hold at slow, typical and fast, 0.05 ns uncertainty | worst +0.053 ns over all corners and both modes; no delay cell on a macro DIN or BM pin | met |
 | Slew, capacitance and fanout | electrical check 19 of 19 | met |
 | One input slot per cycle | `bench_samples_per_cycle` 1.0 | met |
 | Latency 33,792 to 33,804 cycles | 33,800 for every integral sent, on the RTL and both netlists | met |
-| About 31,000 instances, corrected to 21,511 at the freeze (ceiling 43,000) | 21,497 at synthesis, 26,743 after the tree, repair and ECO, with 690 spare cells, 75 diodes and 150 constant cells of the clusters and their 305 tie cells among them | met |
+| About 31,000 instances, corrected to 21,511 at the freeze (ceiling 43,000) | 21,497 at synthesis, 28,223 after the tree, repair and ECO, with 1,414 diodes at the macros, 690 spare cells, 75 diodes and 150 constant cells of the clusters and their 305 tie cells among them | met |
 | Outline 1.6:1 | die 2394.72 x 1496.88 um (3.5846 mm2, 1.600:1) | met |
-| Utilization 53% (the project's check: within 2.5 points) | 54.60% placed, 55.11% final | met |
+| Utilization 53% (the project's check: within 2.5 points) | 54.60% placed, 55.35% final | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | routing check passes; no TopMetal2 shape in the GDS | met |
-| Static IR drop 3% per rail | 0.19% (2.23 mV) on VDD at 48.5 mW on the workload | met |
-| DRC and LVS with the kit's decks | clean, antenna too (density not checked; SRAM macros are black boxes) | met |
-| Macro clock ahead of the registers (R8): at least 0.8 ns at slow, 0.35 ns at fast, at most 1.2 ns at slow | 1.105 to 1.155 ns at slow, 0.417 to 0.427 ns at fast (tree stage of r27, whose inputs r32's tree stage shares) | met |
+| Static IR drop 3% per rail | 0.18% (2.18 mV) on VDD at 48.6 mW on the workload | met |
+| DRC and LVS with the kit's decks | clean, and sign-off's antenna check passes (density not checked; SRAM macros are black boxes) | met |
+| Antenna ratio 200 in the GDS, the macros' metal and gates counted (`make check-antenna-gds`, standing in for sign-off's antenna check under a 'tool:' row) | no gate over the ratio (r34, release 2.1's layout: three nets, 245.6, 238.8 and 202.2) | met |
+| Macro clock ahead of the registers (R8): at least 0.8 ns at slow, 0.35 ns at fast, at most 1.2 ns at slow | 1.105 to 1.155 ns at slow, 0.417 to 0.427 ns at fast (tree stage of r27, whose inputs r36's tree stage shares) | met |
 | Signals across the middle macro row only in its two channels, about 80 of them (the plan) | 160 functional crossings on the final database (159 placed) and 16 scan links, all in the channels, worst detour 24.5 um; the project's check allows 160, so the base stands at its limit | met |
-| Per-layer wire capacitance within 8% of OpenRCX | Metal2 +4.8%, Metal3 +3.4%, Metal4 +1.2%, Metal5 -5.1% | met |
-| Estimated delay of 200 worst paths within 5% of extracted | mean +1.80%, worst +8.21%, 29 paths over 5% (placement estimate, the flow's last before detailed routing, against extraction; r27's global-route estimate: +8.99%, 183 over 5%) | **open** |
-| Stage margins (never more optimistic than sign-off, at most 5% of the period pessimistic) | placement -0.064, clock tree -0.028, global route -0.028 ns against sign-off's +0.249 ns (r27: -0.544, -0.508, -0.339 against +0.729 ns) | met |
+| Per-layer wire capacitance within 8% of OpenRCX | Metal2 +4.9%, Metal3 +3.3%, Metal4 +1.1%, Metal5 -5.1% | met |
+| Estimated delay of 200 worst paths within 5% of extracted | mean +1.62%, worst +10.71%, 18 paths over 5% (placement estimate, the flow's last before detailed routing, against extraction; r32: +1.80%, +8.21%, 29) | **open** |
+| Stage margins (never more optimistic than sign-off, at most 5% of the period pessimistic) | placement -0.043, clock tree -0.007, global route -0.007 ns against sign-off's +0.228 ns (r32: -0.064, -0.028, -0.028 against +0.249 ns) | met |
 | Coverage 90% of lines and branches | 99.9% of lines, 99.3% of branches | met |
-| Mutants 85% of 30, 70% of 20 in control | 86.7% (26 of 30, the equivalent mutant 32 proved), 85% (17 of 20) | met |
+| Mutants 85% of 30, 70% of 20 in control | 83.3% (25 of 30: the proof of the equivalent mutant 32 ran out of CPU time; r32: 26 of 30), 85% (17 of 20) | **open** ('tool:' row) |
 | Equivalence, RTL against netlist, structure, crossings, gate simulation | pass | met |
 
 Release 1.3 has targets of its own for the spare cells, against release 1.2 (run r18); `make check-spares` measures the first three:
@@ -49,6 +50,37 @@ Release 1.3 has targets of its own for the spare cells, against release 1.2 (run
 | Rehearsal of a metal-only change: the whole sign-off with `[frozen]` keeping the base layers | none | SIGNOFF PASS (30 passed); no cell added, removed, resized or moved, 82 nets rerouted | met |
 
 The figures of r20 are in `runs/signoff.csv` and `runs/stage_margins.csv`.
+
+## Release 2.2
+
+Release 2.2 is commit `5d89c0b`, run r36 (`runs/r34_r36_antenna.rst`); run r34 rebuilt release 2.1 for the GDS antenna check, and runs r35a to r35c are the trials. Its RTL, floorplan, placement, clock tree and spare clusters are release 2.1's. What changed:
+
+* `flow/macro_diodes.tcl`, in the global-route stage before its repair, places an `sg13g2_antennanp` in the first row beyond the pin edge's keep-out at each of the 937 macro inputs that logic drives, and beside each of the 477 gates that macro outputs drive: 1,414 diodes, mean 10.4 um from their pins. Tied macro inputs take none, since each tie cell stands within 40 um of its pins and is a driver itself; diodes on all 2,948 inputs would take the final utilization over the floorplan check's band. Where the repair split a pin from its diode (41 pins), the diode is joined again, and 17 buffers that then drove more than eight loads got copies.
+* `flow/eco.tcl` reads `check_antennas -verbose` after its antenna rounds and puts a diode beside every gate within 10% of a limit, unless its net is at the fanout limit (13 gates, 10 nets; two gates on nets at eight loads stay at 189.5 and 182.8). The cells' LEFs give their input pins no partial metal area, so check_antennas leaves out each gate's own Metal1, which the GDS counts (a flop's scan input read 199.5 there and 201.9 in the GDS, run r35a).
+* `make check-antenna-gds` runs a run-time copy of the kit's antenna deck on the final GDS that counts each layer's metal only until a diode joins the gate, and fails on any gate over the ratio. It is one of the own checks of `make signoff`, and takes about ten minutes.
+
+| Figure | release 2.1 (r32) | release 2.2 (r36) | Status |
+| --- | --- | --- | --- |
+| gates over the antenna ratio in the GDS (`make check-antenna-gds`) | 6 gates on 3 nets into macro inputs, 245.6, 238.8, 202.2 (r34, the same layout rebuilt) | 0 | met |
+| sign-off command | `SIGNOFF PASS`, 29 passed; `--release` 30 passed | `SIGNOFF OPEN`, 28 passed, open: mutants (the proof of mutant 32 ran out); `--release` `SIGNOFF FAIL`, 29 passed, failed: mutants | **open** |
+| sign-off setup / hold slack | +0.249 / +0.052 ns | +0.228 / +0.053 ns | met |
+| stage margins, placement / clock tree / global route, inside 0 to -0.433 ns | -0.064 / -0.028 / -0.028 ns | -0.043 / -0.007 / -0.007 ns | met |
+| path delay, 200 worst paths: mean, worst, over 5% | +1.80%, +8.21%, 29 | +1.62%, +10.71%, 18 | **open** |
+| instances after the ECO stage, cell area, utilization final | 26,743, 507,372 um2, 55.11% | 28,223, 515,591 um2, 55.35% | met |
+| total power, clock network power, wire, IR drop | 48.54 mW, 5.165 mW, 1.8497 m, 0.186% | 48.55 mW, 5.166 mW, 1.8576 m, 0.182% | met |
+| the flow's own final report, each mode | func +0.262 / +0.057, shift +19.403 / +0.057 ns | func +0.252 / +0.059, shift +19.419 / +0.059 ns, no slew, capacitance or fanout miss | met |
+| crossings, spares (share, free access points) | 160 of 160; 2.71%, 2,460 of 2,460 | 160 of 160; 2.70%, 2,460 of 2,460 | met |
+| rehearsal of a metal-only change | r33: `SIGNOFF PASS metal_change: 30 passed` | not run | **not run** |
+
+The figures of r36 are in `runs/signoff.csv` and `runs/stage_margins.csv`.
+
+Known limits of release 2.2:
+
+* The sign-off command did not pass: the mutation check's proof of mutant 32 ran out of its fixed CPU limit beside the sign-off's own jobs (the 'tool:' row).
+* Sign-off's antenna check does not see the macros' metal and gates; `make check-antenna-gds` stands in (the 'tool:' row). Tied macro inputs have no diode, and two gates on nets at the fanout limit stand within 10% of a limit by check_antennas (189.5 and 182.8).
+* The path-delay correlation: 18 of the 200 worst paths stand more than 5% above extraction (worst +10.71%, the status-word registers behind `u_egress.status_sample`).
+* The clock-tree and global-route stages stand only 0.007 ns below sign-off, since the diodes took 0.021 ns from sign-off's WNS and none from the stages'.
+* The rehearsal of a metal-only change was not run on this base. `flow/changes/rehearsal.py` writes the same patch from its final database as from release 2.1's, but the change's route, its changed nets (747 of 750 on release 2.1) and its sign-off are not measured here. Crossings stay at their limit (160 of 160).
 
 ## Release 2.1
 
@@ -265,6 +297,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-spares` | reports the spare, diode and constant cells of the final database by kind and cluster, their share, every register's distance to a free spare flop, the ties of every spare input, that every spare pin has an access point free of other nets' wires, and that no spare is on a chain or a clock net or left movable |
 | `make check-final-report` | the flow's own final report in `func` and `shift`: no negative slack and no slew, capacitance or fanout miss |
+| `make check-antenna-gds` | the kit's antenna deck on the final GDS, with each layer's metal counted only until a diode joins the gate (a run-time copy in `build/checks/antenna_gds/`); fails on any gate over the ratio |
 | `make metal-change PATCH=...` | a metal-only change on the final database with spare cells (see Metal-only changes) |
 | `make power-groups` | power at typical on the workload by group (clock network, registers, macros, other buffers, other logic) from the final database and the sign-off run's parasitics and activity, with the sign-off total beside it; `POWER_DATABASE` takes a stage's database with the placement estimate |
 
