@@ -5,8 +5,9 @@ SHELL := /bin/bash
 CONFIG := signoff/sk_flagger.toml
 BUILD := build
 PYTHON ?= python3
-# Jobs of a whole sign-off. The mutation check's proof of an equivalent mutant has a fixed CPU
-# limit of 20 s and takes about 15 s alone; signoff/pending has the row.
+# Jobs of a whole sign-off. The mutation check's proof of the equivalent mutant 32 has a fixed
+# CPU limit of 20 s and ran out at 8, 4, 2 and 1 jobs on release 2.2's build (runs r36 to r39);
+# signoff/pending has the row.
 SIGNOFF_JOBS ?= 8
 
 include tb/bench.mk

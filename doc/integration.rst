@@ -10,6 +10,35 @@ chains and one supply pair, and it is built flat on IHP SG13G2 at 115.5 MHz
 in *Interface of the spectral kurtosis RFI flagger*. These notes give what the
 chip needs to place, connect, power, clock, time and test the block.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's RTL, outline, pins, layers, power grid, placement
+and clock tree with antenna diodes at the SRAM macros: the global-route stage
+puts an ``sg13g2_antennanp`` beside each macro input that logic drives and
+beside each gate that a macro output drives, and the ECO stage one beside each
+gate that check_antennas finds within 10% of a limit. The diodes and the
+repair around them change cells, routing, timing views, parasitics and power,
+so those are release 2.2's. Macro inputs that are tied to a constant carry no
+diode. The table gives the sign-off figures that changed (run r36); the
+sections below give release 1.3's figures (run r20) where no later release
+names its own.
+
+=============================================  ==================  ==================
+Figure (sign-off)                              Release 2.1 (r32)   Release 2.2 (r36)
+=============================================  ==================  ==================
+setup slack at slow, ``func``                  +0.249 ns           +0.228 ns
+hold slack at fast                             +0.052 ns           +0.053 ns
+total power on the workload, typical           48.54 mW            48.55 mW
+clock network power (sign-off)                 5.165 mW            5.166 mW
+static IR drop, VDD                            0.186% (2.23 mV)    0.182% (2.18 mV)
+register clock latency at slow (sign-off)      2.109 ns            2.098 ns
+register clock skew at slow (sign-off)         0.308 ns            0.305 ns
+port skew                                      0.186 ns            0.179 ns
+wire length                                    1.8497 m            1.8576 m
+instances after the ECO stage                  26,743              28,223
+=============================================  ==================  ==================
+
 Release 2.1
 -----------
 
@@ -421,10 +450,12 @@ in reset with its clock low, so it never toggles, and it is on no scan chain.
 Every register lies within 144.1 um (Manhattan, cell centres) of a free spare
 flop in r27. Each leaf of the clock tree drives at most seven registers, so a
 spare flop can be clocked from the leaf of the register that it copies.
-``make flow`` lists every spare, diode and constant cell in
+``make flow`` lists every spare cell, its diode and constant cells included, in
 ``build/handoff/spares.csv`` (instance, kind, cell, cluster, lower-left corner
 in um, orientation, free or used), and ``make check-spares`` checks them on any
-database, every spare pin's free access point among its rules.
+database, every spare pin's free access point among its rules. The antenna
+diodes at the macros (``macro_diode_N``) and those of the ECO stage
+(``eco_margin_diode_N``) are not spares and are not listed.
 
 Metal-only changes
 ------------------

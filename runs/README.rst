@@ -49,6 +49,9 @@ r33   5           sign-off, change   +0.252      0        +0.052      0         
 r34   5           route, GDS check   +0.262      0        +0.057      0         -      26,743      507,372
 r35   5           route, trials      +0.252      0        +0.059      0         -      28,223      515,591
 r36   5           sign-off, release  +0.228      0        +0.053      0         0      28,223      515,591
+r37   5           sign-off, trial    +0.228      0        +0.053      0         0      28,223      515,591
+r38   5           sign-off, part     +0.228      0        +0.053      0         -      28,223      515,591
+r39   5           mutation check     -           -        -           -         -      -           -
 ====  ==========  =================  ==========  =======  ==========  ========  =====  ==========  ===========
 
 Rows r4, r5 and r7 on give sign-off's extracted figures (WNS and hold are the worst
@@ -127,7 +130,9 @@ r32 is the release run of release 2.1, and r33 its rehearsal of a metal-only cha
 stage margins compare r32's stages with r33's sign-off. Row r34 rebuilt release 2.1 for the
 GDS antenna check, whose WNS and hold are the flow's final report in ``func``; row r35 gives
 the trials of the antenna diodes at the macros (r35a to r35c, the figures of r35c), and r36
-the release run of release 2.2 (record of r34 to r36).
+the release run of release 2.2 (record of r34 to r36). Rows r37 and r38 run the whole
+sign-off again on r36's build at 4 and 2 jobs, r38 stopped in the DRC, and r39 the mutation
+check alone at 1 job (record of r37 to r39).
 
 The r4 margins were measured against the check's own extraction, not sign-off's
 report. The records of r6 (``r6_rc_correlation.rst``) and of r8 and r9 give the

@@ -4,7 +4,7 @@
 
 ![Routed layout, run r36](doc/images/routed_small.png)
 
-Release 2.2 is commit `5d89c0b`, built and checked by run r36 (`make flow` from a clean clone, 8 threads, then `make signoff RECORD=1` with nothing else on the machine). It is release 2.1's RTL, floorplan, placement and clock tree with antenna protection at the SRAM macros: the global-route stage puts a diode beside every macro input that logic drives and beside every gate that a macro output drives, and the ECO stage a diode beside every gate that check_antennas finds within 10% of a limit (plan, section Antenna protection at the macros). Release 2.1's GDS had three nets into macro inputs over the antenna ratio of 200 (245.6, 238.8 and 202.2, run r34), which check_antennas and sign-off's antenna check do not see, since they see a macro only through its LEF. The project's check on the GDS (`make check-antenna-gds`) stands in for them, under a 'tool:' row of `signoff/pending`, and finds no gate over the ratio on r36. **Release 2.2 is not signed off.** Its sign-off gave `SIGNOFF OPEN sk_flagger (not signed off): 28 passed; open: mutants`: the proof of the equivalent mutant 32 ran out of its fixed CPU limit of 20 s beside the sign-off's own jobs, with nothing else on the machine, and the draw stood at 25 of 30 (the mutation check's 'tool:' row); `signoff run --release` on the same build lost the same proof (`SIGNOFF FAIL sk_flagger (not signed off): 29 passed; failed: mutants`). The path-delay correlation, which the project's own check measures, stays open as well: the placement estimate reads the 200 worst paths +1.62% slow on average, but 18 of them by more than 5% (worst +10.71%). The rehearsal of a metal-only change was not run on release 2.2's base. Release 2.1 (commit `f37b6a1`) stays buildable from its commit.
+Release 2.2 is commit `5d89c0b`, built and checked by run r36 (`make flow` from a clean clone, 8 threads, then `make signoff RECORD=1` with nothing else on the machine). It is release 2.1's RTL, floorplan, placement and clock tree with antenna protection at the SRAM macros: the global-route stage puts a diode beside every macro input that logic drives and beside every gate that a macro output drives, and the ECO stage a diode beside every gate that check_antennas finds within 10% of a limit (plan, section Antenna protection at the macros). Release 2.1's GDS had three nets into macro inputs over the antenna ratio of 200 (245.6, 238.8 and 202.2, run r34), which check_antennas and sign-off's antenna check do not see, since they see a macro only through its LEF. The project's check on the GDS (`make check-antenna-gds`) stands in for them, under a 'tool:' row of `signoff/pending`, and finds no gate over the ratio on r36. **Release 2.2 is not signed off.** Its sign-off gave `SIGNOFF OPEN sk_flagger (not signed off): 28 passed; open: mutants`: the proof of the equivalent mutant 32 ran out of its fixed CPU limit of 20 s beside the sign-off's own jobs, with nothing else on the machine, and the draw stood at 25 of 30 (the mutation check's 'tool:' row); `signoff run --release` on the same build lost the same proof (`SIGNOFF FAIL sk_flagger (not signed off): 29 passed; failed: mutants`), and so did the whole sign-off again at 4 and 2 jobs and the mutation check alone at 1 job (runs r37 to r39, `runs/r37_r39_mutation_proof.rst`), where the same proof with a higher CPU limit took 21.2 to 26.0 s. The path-delay correlation, which the project's own check measures, stays open as well: the placement estimate reads the 200 worst paths +1.62% slow on average, but 18 of them by more than 5% (worst +10.71%). The rehearsal of a metal-only change was not run on release 2.2's base. Release 2.1 (commit `f37b6a1`) stays buildable from its commit.
 
 ## Targets and results
 
@@ -62,7 +62,7 @@ Release 2.2 is commit `5d89c0b`, run r36 (`runs/r34_r36_antenna.rst`); run r34 r
 | Figure | release 2.1 (r32) | release 2.2 (r36) | Status |
 | --- | --- | --- | --- |
 | gates over the antenna ratio in the GDS (`make check-antenna-gds`) | 6 gates on 3 nets into macro inputs, 245.6, 238.8, 202.2 (r34, the same layout rebuilt) | 0 | met |
-| sign-off command | `SIGNOFF PASS`, 29 passed; `--release` 30 passed | `SIGNOFF OPEN`, 28 passed, open: mutants (the proof of mutant 32 ran out); `--release` `SIGNOFF FAIL`, 29 passed, failed: mutants | **open** |
+| sign-off command | `SIGNOFF PASS`, 29 passed; `--release` 30 passed | `SIGNOFF OPEN`, 28 passed, open: mutants (the proof of mutant 32 ran out); `--release` `SIGNOFF FAIL`, 29 passed, failed: mutants; the same open item at 4 jobs (r37), 2 jobs (r38) and in the mutation check alone (r39) | **open** |
 | sign-off setup / hold slack | +0.249 / +0.052 ns | +0.228 / +0.053 ns | met |
 | stage margins, placement / clock tree / global route, inside 0 to -0.433 ns | -0.064 / -0.028 / -0.028 ns | -0.043 / -0.007 / -0.007 ns | met |
 | path delay, 200 worst paths: mean, worst, over 5% | +1.80%, +8.21%, 29 | +1.62%, +10.71%, 18 | **open** |
@@ -76,7 +76,7 @@ The figures of r36 are in `runs/signoff.csv` and `runs/stage_margins.csv`.
 
 Known limits of release 2.2:
 
-* The sign-off command did not pass: the mutation check's proof of mutant 32 ran out of its fixed CPU limit beside the sign-off's own jobs (the 'tool:' row).
+* The sign-off command did not pass: the mutation check's proof of mutant 32 ran out of its fixed CPU limit of 20 s in every sign-off of this build, at 8, 4, 2 and 1 jobs with nothing else on the machine, and needed 21.2 to 26.0 s of CPU with a higher limit (runs r36 to r39, the 'tool:' row).
 * Sign-off's antenna check does not see the macros' metal and gates; `make check-antenna-gds` stands in (the 'tool:' row). Tied macro inputs have no diode, and two gates on nets at the fanout limit stand within 10% of a limit by check_antennas (189.5 and 182.8).
 * The path-delay correlation: 18 of the 200 worst paths stand more than 5% above extraction (worst +10.71%, the status-word registers behind `u_egress.status_sample`).
 * The clock-tree and global-route stages stand only 0.007 ns below sign-off, since the diodes took 0.021 ns from sign-off's WNS and none from the stages'.
