@@ -78,3 +78,17 @@ within the limit in the sign-offs of r30, r32 and r33. The number of jobs does n
 on this build. The item stays open under the mutation check's 'tool:' row of
 ``signoff/pending``, whose text now gives these runs, and ``make signoff`` keeps its
 8 jobs (``SIGNOFF_JOBS``).
+
+The antenna row tried again
+---------------------------
+
+Sign-off's antenna check was run alone on r34's database, release 2.1 rebuilt, whose GDS
+has three nets into macro inputs over the antenna ratio (``signoff run
+signoff/sk_flagger.toml --only antenna -j 4`` from a clone of ``fd3e315``):
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 36 s
+
+It still does not see those nets, so the 'tool:' row ``antenna_gds`` stays, and
+``make check-antenna-gds`` stands in for it.
